@@ -1,0 +1,651 @@
+Tavira-PLB specification
+========================
+
+Tavira-PLB builds the neighbor pair list for one force-pipeline cluster of
+the molecular dynamics engine. A pass of particles arrives on the position
+stream, is binned into an 8 x 8 x 8 cell grid, sorted by cell with a counting
+sort, swept for pairs within the list radius by four sweep partitions, and
+leaves as packed pair lists on the list stream. The block is built in ASAP7 at
+1.0667 GHz (clk period 0.9375 ns) as one top level, ``plb_top``, holding four
+hardened copies of one partition, ``plb_sweep``.
+
+The ports and registers are given in the interface document. This document
+gives the function, the internal structure that the RTL follows, and the
+sizes and margins that the floorplan and the sign-off limits use.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - units
+   * - plb_top
+     - 1
+     - plb_bin, plb_hist, plb_prefix, plb_scatter, plb_celltab, plb_pass,
+       plb_store, plb_merge, plb_regs, plb_mbist, plb_reset_sync, 12 SRAMs
+   * - plb_sweep
+     - 4 (u_sweep0 to u_sweep3)
+     - plb_wload, plb_sched, plb_lane (x LANES), plb_lenc, plb_mbist,
+       3 SRAMs
+
+``plb_sweep`` has one parameter, ``LANES`` (filter lanes, 6 to 12), set to 8
+by its own default. The top instantiates it without an override. Everything
+in a partition that depends on the partition's position comes in on the port
+``ctl_id``, which the top ties to the partition number.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that holds the BIST multiplexer on its
+address, write data and enables. The wrapper's functional port is the unit's
+port. The macro instance inside every wrapper is ``u_ram``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - macro
+     - use
+   * - u_stage0, u_stage1
+     - plb_sram_256x256
+     - fakeram7_256x256
+     - staging buffer, 512 words of four particles
+   * - u_cell0, u_cell1
+     - plb_rf_128x64
+     - fakeregfile_128x64
+     - cell table, two-port with bit write mask
+   * - u_bank0 to u_bank7
+     - plb_sram_256x64
+     - fakeram_256x64
+     - sorted store, one particle a word
+   * - u_sweepN/u_win0, u_win1
+     - plb_sram_256x64
+     - fakeram_256x64
+     - ping-pong window, one particle a word
+   * - u_sweepN/u_list
+     - plb_sram_256x64
+     - fakeram_256x64
+     - list buffer, one list word a word
+
+The single-port macros take one access a cycle. A read returns the word on
+the cycle after the address is taken, and the RTL uses the read data only in
+that cycle. The register file has a read port and a write port on the same
+clock. A read and a write of one address in one cycle return the old word, and
+the RTL never relies on it, because every read-modify-write loop forwards its
+own pending writes. Write data goes in whole (the kit's behavioral models OR
+the new word into the old one, so the project's own models are used in
+simulation).
+
+Particle format and cells
+-------------------------
+
+.. list-table:: Particle record (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16:0
+     - x, unsigned fixed point over the periodic box
+   * - 33:17
+     - y
+   * - 50:34
+     - z
+   * - 61:51
+     - index, the source's own particle number, carried and never read
+   * - 63:62
+     - type, carried and never read
+
+A beat of the position stream carries particle 0 in bits 63:0 and particle 1
+in bits 127:64. The box side is 2^17 units in every axis and the grid has 8
+cells a side, so the cell side is 2^14 units. The cell of a particle is
+``{z[16:14], y[16:14], x[16:14]}``, a number from 0 to 511 in which x is the
+fastest coordinate. A row is the eight cells with one y and z, and its number
+is ``{z, y}``. Because x is the fastest bit, the particles of a row sit at
+consecutive sorted indices.
+
+Pass pipeline
+-------------
+
+A pass is a fixed number of particles, set by ``PASS_BEATS`` (two particles a
+beat, 2 to 2,048 particles, 2,048 after reset). Passes do not overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - rate
+     - cycles, 2,048 particles at 4 a cell
+   * - input, binning, histogram
+     - plb_bin, plb_hist
+     - one beat a cycle
+     - 1,024 and 4 of pipeline
+   * - prefix sum
+     - plb_prefix
+     - 4 cells a cycle
+     - 128 and 6
+   * - scatter and slot map
+     - plb_scatter
+     - one particle a cycle
+     - 2,048 and 8
+   * - first window load
+     - plb_sweep
+     - one particle a cycle
+     - about 170
+   * - sweep
+     - plb_sweep x 4
+     - LANES held against 1 streamed
+     - 4,864 and the lane pipeline
+   * - drain and end-of-pass word
+     - plb_lenc, plb_merge
+     -
+     - about 60
+   * - total, first beat to end-of-pass word
+     -
+     -
+     - about 8,330 (goal 9,000)
+
+``pos_ready`` is high while the top is idle and during the input phase. The
+first accepted beat starts a pass and takes a copy of ``PASS_BEATS`` and
+``RADIUS_SQ`` for it. ``pos_ready`` falls after the last beat of the pass and
+rises again in the cycle after the end-of-pass beat is accepted on the list
+stream.
+
+Input and histogram
+~~~~~~~~~~~~~~~~~~~
+
+``plb_bin`` registers each beat, packs two beats into a 256-bit staging word
+of four particles (beat 2k in bits 127:0, beat 2k+1 in bits 255:128) and
+writes it at staging word k: macro k[8], address k[7:0]. A pass with an odd
+number of beats writes its last word with bits 255:128 unused.
+
+The histogram counts particle 0 of every beat in cell-table macro 0 and
+particle 1 in macro 1. In this phase each macro holds all 512 cells as 16-bit
+fields, four to a word: cell c is in word c[8:2], field c[1:0] (bits
+16*c[1:0]+15 down to 16*c[1:0]). A field is ``{epoch, 3'b0, count[11:0]}``.
+
+Each macro runs its own read-modify-write pipeline: read the word at the read
+port, take the field, add one, write the field back through the bit mask. An
+update whose word has a write in flight takes the in-flight field value
+instead of the read value (same-cell forward), so one update a cycle is taken
+for any sequence of cells. A field whose epoch bit is not the pass's epoch
+counts as zero.
+
+The epoch is a register of ``plb_pass`` that toggles at the start of every
+pass. The prefix sum and the scatter write the pass's epoch into every field
+they write, so the next pass reads every field left by this one as zero and
+the table needs no clearing between passes.
+
+After a reset of the clk domain the table holds fields that no pass wrote
+(power-up values, or counts of a pass cut short), and about half of them
+would match either epoch. ``plb_celltab`` therefore writes zero to all 128
+words of both macros after every clk-domain reset, which takes 128 cycles.
+``pos_ready`` stays low until it is done, and the status bit ``INIT`` is high
+meanwhile. The epoch register resets to 0 and the first pass uses epoch 1.
+
+Prefix sum
+~~~~~~~~~~
+
+``plb_prefix`` reads word w of both macros in the same cycle, w from 0 to
+127, adds the two counts of each of the four cells and keeps a running sum.
+The start of cell c is the number of particles in cells below c. It writes
+word w back to both macros in the layout that the scatter and the sweep use:
+cell c in macro c[1], word c[8:2], half c[0] (bits 32*c[0]+31 down to
+32*c[0]). A half is ``{epoch, 3'b0, pointer[11:0], epoch, 3'b0,
+start[11:0]}`` with pointer equal to start. The read of word w and the write
+of word w are a few cycles apart and never meet another access to that word.
+
+Scatter and slot map
+~~~~~~~~~~~~~~~~~~~~
+
+``plb_scatter`` reads the staging buffer in arrival order, one word every
+four cycles, and takes one particle a cycle. For each particle it reads the
+pointer of its cell, sends the particle to the sorted store at sorted index
+equal to the pointer, and writes the pointer plus one back through the bit
+mask, in the cycle after the table read. A particle whose cell has a pointer
+update in flight takes the in-flight value (same-cell forward). This is the
+longest loop of the top: table read data, forward select, increment, write
+data and the next forward compare in one cycle.
+
+Sorted index s goes to bank s[2:0] at address s[10:3], so consecutive sorted
+indices sit in consecutive banks. The resulting order is a stable counting
+sort: particles of one cell keep their arrival order.
+
+The sorted index of every particle, in arrival order, goes out on the list
+stream as the slot map, eleven to a beat, ahead of any list beat of the pass.
+The scatter stalls while the merger holds the slot map back.
+
+After the scatter the half of cell c holds start(c) and pointer(c) =
+start(c) + count(c), the end of the cell.
+
+Row boundaries
+~~~~~~~~~~~~~~
+
+During the sweep ``plb_celltab`` serves row-boundary requests from the four
+partitions. A request names a row r; the answer is nine 12-bit boundaries
+b0 to b8, where cell x of the row holds sorted indices b_x to b_(x+1) - 1. The
+four words of a row (words 2r and 2r + 1 of both macros) are read in two
+cycles. Requests from the partitions are served in round-robin order.
+
+Sweep
+-----
+
+Home rows and neighborhoods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition p owns the 16 home rows with z = 2p and 2p + 1 and sweeps them in
+the order z = 2p, y = 0 to 7, then z = 2p + 1, y = 0 to 7. Every pair is found
+from the particle in the lower cell of the half shell, so every pair is found
+exactly once.
+
+The half shell of cell (x, y, z) is the 13 cells at offsets
+(dx, dy, dz) = (+1, 0, 0), (-1..+1, +1, 0) and (-1..+1, -1..+1, +1), all
+taken modulo 8. The neighborhood of home row (y, z) is its five rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - row
+   * - R0
+     - (y, z), the home row
+   * - R1
+     - (y + 1, z)
+   * - R2
+     - (y - 1, z + 1)
+   * - R3
+     - (y, z + 1)
+   * - R4
+     - (y + 1, z + 1)
+
+Before sweeping a home row the partition reads the boundaries of its five
+rows, one row ahead, and loads the rows R0 to R4 in that order into the idle
+half of its window, from offset 0. The window offset of cell x of slot k is
+the sum of the particles of slots below k plus b_x - b_0 of slot k. When the
+five rows hold more than 256 particles they do not fit a half: the row is
+swept in pieces (below) and the partition's window-overflow flag is set for
+the pass.
+
+Held sets
+~~~~~~~~~
+
+The lanes hold a set of particles of the home row. Sets are formed from cell
+x = 0 upward:
+
+- A cell with more particles than ``LANES`` left in it is held in pieces of
+  ``LANES`` particles, in sorted order, and its last piece (one to LANES
+  particles) starts a set like a whole cell.
+- Otherwise a set takes the rest of its first cell and then as many whole
+  following cells, empty ones included, as keep it within ``LANES``
+  particles.
+
+A set is a run of consecutive sorted indices h0 to h0 + n - 1, with
+1 <= n <= LANES, from cells xa to xb of the home row. A row with no particles
+has no set. At four particles a cell and eight lanes every set is exactly
+two cells.
+
+The partition fetches each set's particles from the sorted store into the
+lanes' shadow registers while the set before it streams, and moves them into
+the held registers in the cycle the new set's stream starts, so a set change
+costs no stream cycle.
+
+Stream
+~~~~~~
+
+The stream of a set is every particle of these cells, one a cycle, in this
+order:
+
+- slot R0, cells xa to xb + 1;
+- slots R1, R2, R3 and R4, each cells xa - 1 to xb + 1.
+
+Cell numbers are taken modulo 8, a row's list is cut at eight distinct cells,
+and a list that wraps past x = 7 is streamed as two window ranges. An empty
+cell costs no cycle and a change of range costs no cycle. At four particles
+a cell a set streams 12 + 4 x 16 = 76 particles, and a row of four sets 304
+cycles, against a load of 160 particles and 32 held ones.
+
+Filter
+~~~~~~
+
+Lane k holds particle i = h0 + k. For a streamed particle j (sorted index) the
+lane tests the pair when the cell of j is in the half shell of the cell of i,
+or is the cell of i and j > i. A tested pair is a hit when
+
+  tx^2 + ty^2 + tz^2 <= RADIUS_SQ
+
+with, for each axis, d = (coord_j - coord_i) mod 2^17 read as a 17-bit
+two's-complement number, m = |d| and t = m >> 6 (9 bits, since a tested pair
+is never more than 2^15 - 1 apart in an axis). RADIUS_SQ is 20 bits, in units
+of 64^2 coordinate units squared.
+
+The truncation only shortens each axis, so every pair whose true distance is
+at most 64 x sqrt(RADIUS_SQ) units is a hit. A listed pair can be up to
+64 x sqrt(3) = 111 units farther than that. The list radius (cutoff plus skin)
+is set with RADIUS_SQ = ceil(r_list / 64)^2, and the force pipeline's exact
+cutoff test drops the extra pairs; a skin of more than 111 units (0.7% of the
+cell side) keeps every pair within the cutoff plus skin. The lanes are three
+pipeline stages: difference and truncation, squares, sum and compare.
+
+Neighborhoods larger than a window half
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a neighborhood has more than 256 particles the partition finishes the
+row before it and then, for each set of the home row, loads each stream range
+in chunks of at most 256 particles into a window half and streams it. The
+sets, the stream order and the pairs are the same as in the normal case. The
+result is exact for any distribution, but loads no longer overlap the stream,
+so such a pass is slower. The cycle goal is set for four particles a cell.
+
+Window loads
+~~~~~~~~~~~~
+
+A load request carries a range of sorted indices (first index and count) and
+a tag (window or held set). ``plb_store`` reads a range one particle a cycle,
+first to last, and returns the words in order. A partition splits its window
+loads into requests of at most 32 particles, so a held-set request waits for
+at most one chunk.
+
+.. list-table:: Window-load round trip, no bank conflict
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - partition request register, at the spine edge (win_req_*)
+   * - 1
+     - spine request register at the crossbar input (plb_store)
+   * - 2
+     - sorted-store bank address, through arbitration and the BIST multiplexer
+   * - 3
+     - return register after the 8:1 return multiplexer
+   * - 4
+     - partition input register, at the spine edge
+   * - 5
+     - window write
+
+The goal is 8 edges. Each bank has a round-robin arbiter over the four
+partitions' current reads. A partition's next read enters arbitration only
+once its current read has been granted, so a partition has at most one bank
+read in a cycle and at most one word in its return register. A partition
+counts the edges from the cycle its request register is loaded to the window
+write of the request's first word. ``plb_store`` marks a returned word as
+waited when its read, or the request that it starts, lost arbitration or
+waited at the spine. The largest count over the unwaited first words of the
+pass is the partition's figure in ``WLOAD_MAX``, and an assertion in the
+partition holds it to 8.
+
+List encoding
+-------------
+
+``plb_lenc`` turns the hits of each streamed particle into tokens and packs
+three 20-bit tokens into a 64-bit list word.
+
+.. list-table:: Tokens (20 bits)
+   :header-rows: 1
+
+   * - bits 19:18
+     - token
+     - fields
+     - meaning
+   * - 00
+     - NULL
+     - all zero
+     - padding in the last word of a list
+   * - 01
+     - SET
+     - 17:14 n, 13:11 zero, 10:0 h0
+     - the held set h0 to h0 + n - 1; base := h0
+   * - 10
+     - HIT
+     - 17:12 delta, 11:0 mask
+     - j := base + delta, base := j; pairs (h0 + k, j) for each mask bit k
+   * - 11
+     - ESC
+     - 17:11 zero, 10:0 j
+     - base := j, no pair
+
+A streamed particle with at least one hit gives one HIT token, led by an ESC
+token when j - base is negative or above 63. Bits 11:LANES of a mask are zero.
+
+.. list-table:: List word (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - token 0 (first)
+   * - 39:20
+     - token 1
+   * - 59:40
+     - token 2
+   * - 61:60
+     - zero
+   * - 63:62
+     - tag: 01 list word, 10 last word of a list, 00 null word
+
+A list is a SET token and the tokens after it, at most 32 words. A set with
+no hit sends no list. When a set's tokens reach 32 words the list is closed
+and a new one begins with the same SET token, so the base restarts at h0. A
+partition offers a list on its list port only when the whole list is in its
+list buffer; the buffer holds 256 words, so it always holds a whole list.
+
+List stream
+-----------
+
+The merger sends, in each pass, every slot-map beat, then the lists of the
+four partitions, then one end-of-pass beat. It takes a whole list from one
+partition at a time, choosing partitions round-robin among those with a list
+ready, and packs its words two to a beat (word 0 in bits 63:0). A list of an
+odd number of words ends with a null word in bits 127:64. The order of lists
+from different partitions is free. Within one partition lists keep their
+order.
+
+.. list-table:: Beat kinds
+   :header-rows: 1
+
+   * - bits 127:125
+     - beat
+   * - 0xx, 10x
+     - list beat: two list words
+   * - 110
+     - slot map: 124:121 number of slots n (1 to 11); slot k in bits
+       11k + 10 to 11k, for the particles in arrival order; unused slots zero
+   * - 111
+     - end of pass: 31:0 pairs listed, 43:32 particles in the pass, 51:48
+       window-overflow flags of partitions 3 to 0, 59:52 pass number
+       (passes started since the clk-domain reset, modulo 256, the first
+       being 0), all other bits zero
+
+A list word's tag is never 11, so a beat whose top three bits are 110 or 111
+cannot be a list beat. The slot map of a pass of N particles has ceil(N / 11)
+beats, all full but the last.
+
+Pairs are given in sorted indices. The force pipelines map them back to
+particles through the slot map: slot k of the pass's slot map is the sorted
+index of the k-th particle to arrive.
+
+Reference model and canonical form
+----------------------------------
+
+The reference model gives, for a pass, the slot map bit for bit, the pair set,
+and the end-of-pass beat bit for bit. The order of lists and which set a pair
+is listed under are left to the implementation, so the list beats are
+compared in canonical form: the decoded pairs (i, j) with i the held
+particle, as a set in which no pair may appear twice.
+
+Register port and crossing
+--------------------------
+
+The register port is a four-phase handshake on cfg_clk. The registers are in
+the clk domain.
+
+cfg_clk side (``plb_regs``):
+
+- ``req_q`` registers ``cfg_req``. It is the only cfg_clk register that the
+  reset clears.
+- ``we_q``, ``addr_q`` and ``wdata_q`` have no reset. They load the port in a
+  cycle in which ``req_q`` is low and hold while it is high. A cfg_rst_n that
+  falls near an edge can then leave ``req_q`` high only with the address and
+  data that were on the port, never a mix of cleared and loaded bits.
+- A small state machine (idle, request, acknowledge) sets ``xreq`` once
+  ``req_q`` is high in idle, drops it when the synchronized acknowledge
+  ``xack_s`` is seen, and then raises ``cfg_ack`` with ``cfg_rdata``. It
+  returns to idle only when both ``req_q`` and ``xack_s`` are low. A finished
+  access is never repeated, however long the requester holds ``cfg_req``.
+
+clk side:
+
+- ``xreq`` passes a two-stage synchronizer (``plb_sync``). On its rising edge
+  the clk side performs the access with ``we_q``, ``addr_q`` and ``wdata_q``,
+  which have been stable since before ``xreq`` rose, captures the read data,
+  and raises ``xack``. ``xack`` falls when the synchronized ``xreq`` falls.
+- ``xack`` passes a two-stage synchronizer back to cfg_clk. The read data is
+  held from before ``xack`` rises until ``xreq`` falls.
+
+A clk-domain reset in the middle of an access clears ``xack``. If the cfg side
+was still waiting, the access is performed again after the reset with the
+same address and data (no register has a read side effect). If it had
+already seen the acknowledge, it only waits for ``xack_s`` to fall.
+
+A round trip is two clk synchronizer stages, one access cycle, two cfg_clk
+synchronizer stages and the port registers: about 4 cfg_clk cycles from
+``cfg_req`` to ``cfg_ack``.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``cfg_rst_n`` the cfg_clk domain. Each is
+asserted asynchronously and released through a two-stage synchronizer of its
+own domain (``plb_reset_sync``, whose flops have an asynchronous clear and are
+the only ones outside the scan chains). All other registers reset
+synchronously on the synchronized reset, or not at all. The partitions get
+the top's synchronized clk reset through one register stage each.
+
+``pos_ready`` and ``list_valid`` are ANDed with ``rst_n`` and ``cfg_ack``
+with ``cfg_rst_n`` at the port, so no port completes a transfer on the first
+edge of a reset.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - rst_n alone
+     - The pass in progress is abandoned: beats and list words not yet
+       transferred are lost and the next pass starts from an empty top.
+       Registers return to their reset values. After release the cell table
+       is cleared (128 cycles) before ``pos_ready`` rises. An unfinished
+       register access is performed after the release.
+   * - cfg_rst_n alone
+     - The cfg_clk side returns to idle with ``cfg_ack`` low. An access not
+       yet seen by the clk side is dropped; one already performed stands.
+       The clk side finishes its handshake on its own, since ``xreq`` falls.
+   * - both
+     - Both of the above.
+
+Minimum lengths. ``rst_n`` must be low for at least 4 clk cycles: the
+synchronized reset asserts at once, and every synchronous reset, the
+partition reset stage and the crossing synchronizers need two clk edges in
+reset. ``cfg_rst_n`` must be low for at least 3 cfg_clk cycles (15 ns), for
+the cfg_clk registers and the acknowledge synchronizer. Both clocks run
+during a reset.
+
+Mode changes. ``test_mode``, ``mbist_en`` and ``scan_en`` may change only while
+both resets are asserted. After the last change, ``scan_en`` must be low and
+both resets held for at least their minimum lengths with both clocks running,
+because scan flops ignore their synchronous reset while ``scan_en`` is high.
+
+MBIST
+-----
+
+Five controllers (``plb_mbist``), one at the top for its 12 macros and one in
+each partition for its 3, run March C- at clk speed:
+
+  up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with full-word compares against all-zero and all-one words. Each controller
+steps an address over 256 words and drives all its macros together, one
+operation a cycle; a 128-word register file takes part for addresses below
+128. A run is 10 x 256 = 2,560 operations plus the read pipeline. Each macro
+has a sticky fail bit.
+
+In mbist mode (``mbist_en`` high) every wrapper selects the BIST port, the
+pass logic stays idle with ``pos_ready`` low, and the controllers start when
+the clk reset is released. ``mbist_done`` rises when all five controllers
+have finished; ``mbist_fail`` is the OR of the 24 fail bits. Both hold until
+the next reset. The fail bits are readable at ``MBIST_FAIL``.
+
+.. list-table:: BIST map
+   :header-rows: 1
+
+   * - MBIST_FAIL bit
+     - macro
+   * - 0, 1
+     - u_stage0, u_stage1
+   * - 2, 3
+     - u_cell0, u_cell1
+   * - 4 to 11
+     - u_bank0 to u_bank7
+   * - 12 + 3p
+     - u_sweep<p>/u_win0
+   * - 13 + 3p
+     - u_sweep<p>/u_win1
+   * - 14 + 3p
+     - u_sweep<p>/u_list
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop. Chains are per level,
+at most 350 flops each and balanced within 10%, and are stitched in placement
+order. The chain count of each level is its flop count over 300, rounded up,
+and is fixed as the width of its ``scan_in`` and ``scan_out`` buses, which the
+RTL declares and ties low. The top's buses carry its own chains first and
+then the partitions' chains, passed straight through. The top's few cfg_clk
+flops end one clk chain behind a DLLx1 lockup latch, since both clocks come
+from one 100 MHz tester clock in shift mode. Clock gates are ICGs in
+``plb_clock_gate``, with their test enable on ``scan_en``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, mbist
+     - shift
+   * - clk
+     - 0.9375 ns
+     - 10 ns
+   * - cfg_clk
+     - 5 ns, asynchronous to clk
+     - 10 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mbist_en
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - mbist
+     - 0
+     - 0
+     - 1
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in every
+mode. Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
+The fakeram macros have a typical view only and carry a 10% derate.
