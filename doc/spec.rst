@@ -206,10 +206,14 @@ Scatter and slot map
 four cycles, and takes one particle a cycle. For each particle it reads the
 pointer of its cell, sends the particle to the sorted store at sorted index
 equal to the pointer, and writes the pointer plus one back through the bit
-mask, in the cycle after the table read. A particle whose cell has a pointer
-update in flight takes the in-flight value (same-cell forward). This is the
-longest loop of the top: table read data, forward select, increment, write
-data and the next forward compare in one cycle.
+mask. The pipeline has four stages (read address, read data, increment,
+write), so a read shares its edge with the write of the particle three ahead.
+A particle whose cell has an update in any of the three later stages takes
+that value instead of the read data (same-cell forward). The match flags are
+compared a cycle early from registered cell numbers, and the increment works
+from a register, so the cycle after the table read holds only the field and
+forward selects. This loop, with the histogram's, is the longest of the top.
+The histogram pipeline is built the same way.
 
 Sorted index s goes to bank s[2:0] at address s[10:3], so consecutive sorted
 indices sit in consecutive banks. The resulting order is a stable counting
@@ -485,15 +489,18 @@ the clk domain.
 
 cfg_clk side (``plb_regs``):
 
-- ``req_q`` registers ``cfg_req``. It is the only cfg_clk register that the
-  reset clears.
+- ``req_q`` registers ``cfg_req``. Of the port registers it is the only one
+  that the reset clears; the state machine, ``xreq``, ``cfg_ack`` and the
+  acknowledge synchronizer are cleared too, the read data is not.
 - ``we_q``, ``addr_q`` and ``wdata_q`` have no reset. They load the port in a
   cycle in which ``req_q`` is low and hold while it is high. A cfg_rst_n that
   falls near an edge can then leave ``req_q`` high only with the address and
   data that were on the port, never a mix of cleared and loaded bits.
 - A small state machine (idle, request, acknowledge) sets ``xreq`` once
   ``req_q`` is high in idle, drops it when the synchronized acknowledge
-  ``xack_s`` is seen, and then raises ``cfg_ack`` with ``cfg_rdata``. It
+  ``xack_s`` is seen, and raises ``cfg_ack`` with ``cfg_rdata`` one cfg_clk
+  cycle later. The extra cycle keeps ``cfg_rdata`` clear of a repeated access
+  after a clk reset that ends just before the acknowledge is seen. It
   returns to idle only when both ``req_q`` and ``xack_s`` are low. A finished
   access is never repeated, however long the requester holds ``cfg_req``.
 
@@ -512,8 +519,8 @@ same address and data (no register has a read side effect). If it had
 already seen the acknowledge, it only waits for ``xack_s`` to fall.
 
 A round trip is two clk synchronizer stages, one access cycle, two cfg_clk
-synchronizer stages and the port registers: about 4 cfg_clk cycles from
-``cfg_req`` to ``cfg_ack``.
+synchronizer stages, the port registers and the extra cycle above: 6 to 7
+cfg_clk edges from ``cfg_req`` to ``cfg_ack``.
 
 Resets
 ------
