@@ -272,7 +272,10 @@ half of its window, from offset 0. The window offset of cell x of slot k is
 the sum of the particles of slots below k plus b_x - b_0 of slot k. When the
 five rows hold more than 256 particles they do not fit a half: the row is
 swept in pieces (below) and the partition's window-overflow flag is set for
-the pass.
+the pass. The loader and the scheduler each read the five rows' boundaries
+for themselves, so a home row costs ten row reads, about 20 table cycles,
+which the table serves alongside the other partitions' within one row's
+304-cycle sweep.
 
 Held sets
 ~~~~~~~~~
@@ -286,6 +289,8 @@ x = 0 upward:
 - Otherwise a set takes the rest of its first cell and then as many whole
   following cells, empty ones included, as keep it within ``LANES``
   particles.
+- A set starts at the next cell that holds a particle, so empty cells ahead
+  of it belong to no set and n is never 0.
 
 A set is a run of consecutive sorted indices h0 to h0 + n - 1, with
 1 <= n <= LANES, from cells xa to xb of the home row. A row with no particles
