@@ -41,9 +41,9 @@ module plb_sweep #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [15:0]   scan_in,
+  input  logic [13:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0]   scan_out
+  output logic [13:0]   scan_out
 );
 
   assign scan_out = '0;
