@@ -275,7 +275,8 @@ swept in pieces (below) and the partition's window-overflow flag is set for
 the pass. The loader and the scheduler each read the five rows' boundaries
 for themselves, so a home row costs ten row reads, about 20 table cycles,
 which the table serves alongside the other partitions' within one row's
-304-cycle sweep.
+304-cycle sweep. The flag follows the neighborhood's size alone, so it is set for a home
+row with no particles too, although that row has nothing to sweep.
 
 Held sets
 ~~~~~~~~~

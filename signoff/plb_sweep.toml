@@ -1,0 +1,30 @@
+include = "signoff/plb_sweep.limits.toml"
+design = "designs/plb_sweep.json"
+patience = 2
+
+[files]
+synth = "build/plb_sweep/1_synth.v"
+odb = "build/plb_sweep/6_final.odb"
+gds = "build/plb_sweep/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plb_sweep.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plb_sweep.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/plb_sweep.mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the buses and ties the outputs low"
