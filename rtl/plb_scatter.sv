@@ -267,7 +267,11 @@ module plb_scatter (
     if (rst || move) begin
       slots <= {110'd0, store_wr_valid ? store_wr_index : 11'd0};
     end else if (store_wr_valid) begin
-      slots[11 * slot_count +: 11] <= store_wr_index;
+      for (int k = 0; k < 11; k++) begin
+        if (slot_count == 4'(k)) begin
+          slots[11 * k +: 11] <= store_wr_index;
+        end
+      end
     end
     if (move) begin
       sm_data <= {3'b110, slot_count, slots};

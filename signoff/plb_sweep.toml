@@ -11,6 +11,14 @@ gds = "build/plb_sweep/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/plb_sweep.func.sdc"]
