@@ -23,7 +23,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "plb_sweep"
 lef = "build/plb_sweep/views/plb_sweep.lef"
 gds = "build/plb_sweep/6_final.gds"
-lib = { slow = "build/plb_sweep/views/plb_sweep_SS.lib", fast = "build/plb_sweep/views/plb_sweep_FF.lib" }
+lib = { slow = "build/plb_sweep/views/plb_sweep_SS.lib", typical = "build/plb_sweep/views/plb_sweep_TT.lib", fast = "build/plb_sweep/views/plb_sweep_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,149 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS = yosys
+
+.DEFAULT_GOAL := ci-flow
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci-flow test-check-floorplan plb_sweep-views
+
+# A stage is redone when the hash of its inputs changes, not their dates.
+# Each stamp holds the hashes of the stage's scripts and of the previous
+# stage's output, and is rewritten only when that content changes.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A constraint that matches nothing is an error in every stage.
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@BLOCK=$(1) BUILD=build/$(1) $(OPENROAD) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -40 build/$(1)/logs/$(2).log; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\].* not found' build/$(1)/logs/$(2).log
+endef
+
+FLOW_COMMON = flow/kit.tcl flow/common.tcl
+
+# STAGES
+# $(1) is the level. Its RTL list is written by its own synthesis; before the
+# first one every RTL file counts.
+define level_rules
+$(1)_CONFIG = flow/$(1)/config.tcl
+$(1)_SDC = constraints/$(1).func.sdc
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-image $(1)-check
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_1_floorplan.odb
+$(1)-pdn: build/$(1)/2_2_pdn.odb
+$(1)-pins: build/$(1)/2_3_pins.odb
+$(1)-place: build/$(1)/3_1_place.odb
+
+$(1)_SYNTH_INPUTS = flow/kit.tcl flow/synth.tcl $$($(1)_CONFIG)
+
+build/$(1)/stamps/synth: FORCE
+	$$(call stamp,$$(or $$(shell cat build/$(1)/rtl_files 2>/dev/null),$$(wildcard rtl/*.sv)) $$($(1)_SYNTH_INPUTS))
+
+# The stamp is rewritten from the RTL list that synthesis found, so that the
+# first run is not repeated for a shorter list.
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): synth"
+	@BLOCK=$(1) BUILD=build/$(1) $$(YOSYS) -c flow/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	    || { tail -40 build/$(1)/logs/synth.log; exit 1; }
+	@sha256sum $$$$(cat build/$(1)/rtl_files) $$($(1)_SYNTH_INPUTS) > $$<
+	@touch $$@
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) flow/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_CONFIG) $$($(1)_SDC) $$($(1)_VIEWS))
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call openroad_stage,$(1),floorplan)
+
+build/$(1)/stamps/pdn: build/$(1)/2_1_floorplan.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/pdn.tcl flow/$(1)/pdn.tcl)
+
+build/$(1)/2_2_pdn.odb: build/$(1)/stamps/pdn
+	$$(call openroad_stage,$(1),pdn)
+
+build/$(1)/stamps/pins: build/$(1)/2_2_pdn.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/pins.tcl flow/$(1)/pins.tcl)
+
+build/$(1)/2_3_pins.odb: build/$(1)/stamps/pins
+	$$(call openroad_stage,$(1),pins)
+
+build/$(1)/stamps/place: build/$(1)/2_3_pins.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/place.tcl)
+
+build/$(1)/3_1_place.odb: build/$(1)/stamps/place
+	$$(call openroad_stage,$(1),place)
+
+$(1)-image: build/$(1)/3_1_place.png
+
+# The placed design against the floorplan and scan targets
+$(1)-check: build/$(1)/3_1_place.odb
+	@BLOCK=$(1) BUILD=build/$(1) $$(OPENROAD) scripts/check_floorplan.tcl > build/$(1)/logs/check_floorplan.log 2>&1; \
+	    status=$$$$?; grep -E '^(PASS|FAIL)|failed$$$$' build/$(1)/logs/check_floorplan.log; exit $$$$status
+
+build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
+	@BLOCK=$(1) BUILD=build/$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
+	    $$(OPENROAD) flow/image.tcl > build/$(1)/logs/image.log 2>&1 || { tail -20 build/$(1)/logs/image.log; exit 1; }
+endef
+
+# The partition's views for the top, from its placed database, one corner a
+# session.
+plb_top_VIEWS = build/plb_sweep/views/plb_sweep.lef \
+    build/plb_sweep/views/plb_sweep_SS.lib \
+    build/plb_sweep/views/plb_sweep_TT.lib \
+    build/plb_sweep/views/plb_sweep_FF.lib
+
+$(eval $(call level_rules,plb_sweep))
+$(eval $(call level_rules,plb_top))
+
+plb_sweep-views: $(plb_top_VIEWS)
+
+build/plb_sweep/stamps/views: build/plb_sweep/3_1_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/views.tcl constraints/plb_sweep.func.sdc)
+
+build/plb_sweep/views/plb_sweep.lef: build/plb_sweep/stamps/views
+	@mkdir -p $(@D) build/plb_sweep/logs
+	@echo "plb_sweep: views"
+	@BLOCK=plb_sweep BUILD=build/plb_sweep VIEW=lef $(OPENROAD) flow/views.tcl \
+	    > build/plb_sweep/logs/views.lef.log 2>&1 || { tail -40 build/plb_sweep/logs/views.lef.log; exit 1; }
+
+build/plb_sweep/views/plb_sweep_%.lib: build/plb_sweep/stamps/views
+	@mkdir -p $(@D) build/plb_sweep/logs
+	@echo "plb_sweep: $* view"
+	@BLOCK=plb_sweep BUILD=build/plb_sweep VIEW=$* TIMING_VIEW=1 $(OPENROAD) flow/views.tcl \
+	    > build/plb_sweep/logs/views.$*.log 2>&1 || { tail -40 build/plb_sweep/logs/views.$*.log; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\].* not found' build/plb_sweep/logs/views.$*.log
+
+# CHECKS
+# The check must fail on each deliberately wrong setting, on the item that
+# the case names.
+test-check-floorplan: build/plb_sweep/3_1_place.odb
+	@for case in tests/cases/check_floorplan_*.tcl; do \
+	    log=build/plb_sweep/logs/$$(basename $$case .tcl).log; \
+	    expected=$$(sed -n 's/^set expected_failure {\(.*\)}$$/\1/p' $$case); \
+	    if BLOCK=plb_sweep BUILD=build/plb_sweep CHECK_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "check_floorplan passed on $$case"; exit 1; \
+	    elif ! grep -qF "FAIL $$expected" $$log; then \
+	        echo "check_floorplan did not report '$$expected' on $$case"; exit 1; \
+	    else \
+	        echo "check_floorplan failed on $$case, as it must"; \
+	    fi; \
+	done
+
+# The partition through global placement, with the floorplan check
+ci-flow:
+	$(MAKE) THREADS=$(THREADS) plb_sweep-place
+	$(MAKE) THREADS=$(THREADS) plb_sweep-check
+	$(MAKE) THREADS=$(THREADS) test-check-floorplan
+
+clean-%:
+	rm -rf build/$*

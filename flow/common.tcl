@@ -1,0 +1,351 @@
+source flow/kit.tcl
+set block $::env(BLOCK)
+set build $::env(BUILD)
+source flow/$block/config.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# Hardened blocks are read from their own runs' views
+proc view_dir {name} {
+    return build/$name/views
+}
+
+proc read_libraries {corners} {
+    global vt_list macros blackboxes
+    set corner_args {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_args [list -corner $corner]
+        }
+        foreach lib [kit_cell_libs $corner $vt_list] {
+            read_liberty {*}$corner_args $lib
+        }
+        foreach name $macros {
+            read_liberty {*}$corner_args [kit_macro_lib $name]
+        }
+        foreach name $blackboxes {
+            read_liberty {*}$corner_args [view_dir $name]/${name}_$corner.lib
+        }
+    }
+}
+
+proc read_lefs {} {
+    global tech_lef vt_list macros blackboxes
+    read_lef $tech_lef
+    foreach lef [kit_cell_lefs $vt_list] {
+        read_lef $lef
+    }
+    foreach name $macros {
+        read_lef [kit_macro_lef $name]
+    }
+    foreach name $blackboxes {
+        read_lef [view_dir $name]/$name.lef
+    }
+}
+
+proc read_constraints {} {
+    global block platform_dir
+    read_sdc constraints/$block.func.sdc
+    source $platform_dir/setRC.tcl
+}
+
+proc load_stage {name corners} {
+    global build
+    read_libraries $corners
+    read_db $build/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+# Unconstrained endpoints, unclocked registers, inputs without a delay and
+# loops stop every stage that times the design. A level may name endpoints
+# that are known to have no path yet (unconstrained_waived in its settings).
+proc check_constraints {} {
+    global unconstrained_waived
+    set failed 0
+    foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set objects {}
+        foreach object [lrange $error 1 end] {
+            set waived 0
+            foreach pattern $unconstrained_waived {
+                if {[string match $pattern $object]} {
+                    set waived 1
+                }
+            }
+            if {!$waived} {
+                lappend objects $object
+            }
+        }
+        puts "[lindex $error 0] ([llength $objects] not waived)"
+        foreach object $objects {
+            puts "  $object"
+        }
+        if {[llength $objects] || [llength $error] == 1} {
+            set failed 1
+        }
+    }
+    if {$failed} {
+        error "check_setup found unconstrained or unclocked paths"
+    }
+}
+
+# Every macro is placed and fixed, lies inside the core on the row and site
+# grid, and overlaps no other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set boxes {}
+    set errors 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set llx [$box xMin]
+        set lly [$box yMin]
+        set urx [$box xMax]
+        set ury [$box yMax]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macro $name is not fixed ([$inst getPlacementStatus])"
+            incr errors
+        }
+        if {$llx < [$core xMin] || $lly < [$core yMin] || $urx > [$core xMax] || $ury > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr errors
+        }
+        if {($llx - [$core xMin]) % $site_width || ($lly - [$core yMin]) % $row_height} {
+            puts "macro $name is off the site grid"
+            incr errors
+        }
+        foreach {other other_box} $boxes {
+            lassign $other_box x0 y0 x1 y1
+            if {$llx < $x1 && $x0 < $urx && $lly < $y1 && $y0 < $ury} {
+                puts "macro $name overlaps $other"
+                incr errors
+            }
+        }
+        lappend boxes $name [list $llx $lly $urx $ury]
+    }
+    if {$errors} {
+        error "$errors macro placement errors"
+    }
+}
+
+# The one macro instance whose name matches the pattern
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Cell and macro area of the netlist, in um2
+proc netlist_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus LOCKED
+}
+
+# Port bits whose names match the patterns, in the order of the patterns,
+# buses in bit order
+proc port_bits {patterns} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        set index 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                regexp {^(.*?)(?:\[(\d+)\])?$} $name -> base bit
+                if {$bit eq ""} {
+                    set bit 0
+                }
+                lappend found [list $index $base $bit $name]
+                break
+            }
+            incr index
+        }
+    }
+    set names {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $found]]] {
+        lappend names [lindex $entry 3]
+    }
+    if {![llength $names]} {
+        error "no port matches $patterns"
+    }
+    return $names
+}
+
+# Spreads the ports evenly over [from, to] along one die edge, in order, on
+# the routing tracks of the layer. Positions run south to north on the east
+# and west edges and west to east on the south and north edges.
+proc place_edge_pins {edge layer names from to} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+    if {$edge in {east west}} {
+        set pitch [expr {double([lindex [$grid getGridPatternY 0] 2]) / $dbu}]
+        set offset [expr {double([lindex [$grid getGridPatternY 0] 0]) / $dbu}]
+        set length [expr {4 * $pitch}]
+        set size [list $length [expr {$pitch / 2}]]
+    } else {
+        set pitch [expr {double([lindex [$grid getGridPatternX 0] 2]) / $dbu}]
+        set offset [expr {double([lindex [$grid getGridPatternX 0] 0]) / $dbu}]
+        set length [expr {4 * $pitch}]
+        set size [list [expr {$pitch / 2}] $length]
+    }
+    set count [llength $names]
+    set step [snap_down [expr {($to - $from) / $count}] $pitch]
+    if {$step < 2 * $pitch} {
+        error "$count pins do not fit between $from and $to on the $edge edge"
+    }
+    set start [expr {$from + ($to - $from - $step * ($count - 1)) / 2}]
+    set index 0
+    foreach name $names {
+        set along [expr {$offset + [snap_down [expr {$start + $index * $step - $offset}] $pitch]}]
+        switch $edge {
+            east  { set location [list [expr {double([$die xMax]) / $dbu - $length / 2}] $along] }
+            west  { set location [list [expr {double([$die xMin]) / $dbu + $length / 2}] $along] }
+            south { set location [list $along [expr {double([$die yMin]) / $dbu + $length / 2}]] }
+            north { set location [list $along [expr {double([$die yMax]) / $dbu - $length / 2}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+            -force_to_die_boundary -placed_status
+        incr index
+    }
+}
+
+# A blockage region, in microns, cut to the core
+proc core_blockage {x0 y0 x1 y1 args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set x0 [expr {max($x0, double([$core xMin]) / $dbu)}]
+    set y0 [expr {max($y0, double([$core yMin]) / $dbu)}]
+    set x1 [expr {min($x1, double([$core xMax]) / $dbu)}]
+    set y1 [expr {min($y1, double([$core yMax]) / $dbu)}]
+    if {$x0 < $x1 && $y0 < $y1} {
+        create_blockage -region [list $x0 $y0 $x1 $y1] {*}$args
+    }
+}
+
+proc is_register {master} {
+    return [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
+}
+
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# The registers that hold a port, with the buffers and the one gate (a reset
+# or enable term) between them and the pin: forward from an input, backward
+# from an output. Returns instance handles.
+proc port_register_cells {term} {
+    set forward [expr {[$term getIoType] eq "INPUT"}]
+    set found {}
+    set visited {}
+    set queue [list [list [$term getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net gates
+        if {$net eq "NULL" || [$net getName] in $visited} {
+            continue
+        }
+        lappend visited [$net getName]
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || $inst in $found} {
+                continue
+            }
+            if {[is_register $master]} {
+                if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                    lappend found $inst
+                }
+                continue
+            }
+            set depth [expr {$gates + ([is_repeater $master] ? 0 : 1)}]
+            if {$depth > 1} {
+                continue
+            }
+            lappend found $inst
+            foreach other [$inst getITerms] {
+                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend queue [list [$other getNet] $depth]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Every supply pin of every instance is on a net of its own kind. The grid
+# check sees only the shapes of a net, not a pin left off it.
+proc check_supply_pins {} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unconnected]} {
+        error "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
+    }
+}

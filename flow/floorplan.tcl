@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+read_libraries $corners
+read_lefs
+read_verilog $build/1_synth.v
+link_design $top
+read_constraints
+check_constraints
+
+# TIES
+# Synthesis leaves one tie cell of each kind; every load gets its own.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# PORT BUFFERS
+set_dont_use $dont_use
+buffer_ports -inputs -outputs
+
+# OUTLINE AND MACROS
+source flow/$block/floorplan.tcl
+
+# TAPS
+# Rows are cut around every macro by its halo.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+check_macros
+report_design_area
+save_stage 2_1_floorplan

@@ -1,0 +1,48 @@
+source flow/common.tcl
+load_stage 2_3_pins $corners
+check_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven
+
+# LEGALIZATION
+# Cells that the pin stage placed beside their pins are free again.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Partial keep-outs guide global placement only. The legalizer's check takes
+# a tap cell under one for a cell out of its row.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# SUPPLIES
+# Buffers added since the grid was built get their supply pins here, and
+# every placed cell must reach the grid.
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_design_area
+report_cell_usage
+
+save_stage 3_1_place

@@ -1,0 +1,34 @@
+set top plb_top
+set corners {SS}                       ;# timing corners of the stages up to placement
+# The partitions' chains are not stitched yet: their scan outputs are tied
+# low, so their views have no arc to the top's scan outputs.
+set unconstrained_waived {scan_out*}
+
+# SYNTHESIS
+set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers
+set macros {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64}
+set blackboxes {plb_sweep}             ;# hardened, from its own run's views
+set blackbox_parameters {LANES}
+set clock_period_ps 937.5
+set abc_script abc_speed.script
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# FLOORPLAN
+set utilization 0.56                   ;# of the spine, for its own cells and SRAMs
+set core_margin 1.08
+set column_gap 8.1                     ;# between the two partitions of a column
+set macro_halo 2.0                     ;# also the channel between partition and spine
+set south_band 8.0                     ;# binning registers under the staging buffer
+set crossbar_height 10.0               ;# between the sorted store's two rows
+set north_band 8.0                     ;# merger, under the list pins
+set pin_keepout 3.0
+set pin_keepout_density 50
+
+# PINS
+set pin_layer M5
+set pin_end_margin 2.0
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
