@@ -147,3 +147,5 @@ ci-flow:
 
 clean-%:
 	rm -rf build/$*
+
+include ci.mk

@@ -2,7 +2,8 @@ set top plb_top
 set corners {SS}                       ;# timing corners of the stages up to placement
 # The partitions' chains are not stitched yet: their scan outputs are tied
 # low, so their views have no arc to the top's scan outputs.
-set unconstrained_waived {scan_out*}
+# The two resets are asynchronous inputs, bounded by set_max_delay alone.
+set unconstrained_waived {scan_out* rst_n cfg_rst_n}
 
 # SYNTHESIS
 set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers

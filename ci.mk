@@ -1,0 +1,18 @@
+# LANDING CHECK
+# Function checks of both levels, the partition's flow through global
+# placement with its floorplan check, and the early sign-off of both levels.
+# Each signoff run has its own folder, since a run empties it.
+CI_OUT = build/ci
+
+.PHONY: ci ci-function-plb_top ci-function-plb_sweep ci-early-plb_sweep ci-early-plb_top
+
+ci: ci-function-plb_top ci-function-plb_sweep ci-early-plb_sweep ci-early-plb_top
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*-function
+
+ci-early-plb_sweep: ci-flow
+	signoff run signoff/plb_sweep.toml --early build/plb_sweep/3_1_place.odb --out $(CI_OUT)/plb_sweep-early
+
+ci-early-plb_top: plb_top-synth
+	signoff run signoff/plb_top.toml --early build/plb_top/1_synth.v --out $(CI_OUT)/plb_top-early
