@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at SS with 5% OCV and 28 ps of
+setup uncertainty, from ``estimate_parasitics -placement`` with ideal clocks.
+Hold is at SS at this stage. Overflow and DRC count are given once a run
+reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - trial-1
+     - plb_sweep
+     - 96f6536
+     - global placement
+     - +54.4
+     - 0
+     - +7.7
+     - not run
+     - not run
+     - 3,306 (synthesis 3,280)
+   * - trial-1
+     - plb_top
+     - 96f6536
+     - global placement
+     - -189
+     - -1,030
+     - +5.9
+     - not run
+     - not run
+     - 4,881 of its own
+   * - trial-2
+     - plb_top
+     - b8ef1a2
+     - global placement
+     - -35.8
+     - -1,341
+     - +6.1
+     - not run
+     - not run
+     - 4,921 of its own
+
+Records:
+
+- ``trial-synthesis.rst``: first synthesis of both levels, sizes and scan
+  chain counts.
+- ``trial-placement.rst``: first placement of both levels, and the reset
+  constraint that held the top back.
+- ``mutants-first.rst``: the first mutant check, which failed with no mutant
+  on.

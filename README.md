@@ -1,0 +1,111 @@
+# Tavira-PLB
+
+Tavira-PLB builds the neighbor pair list for one force-pipeline cluster of a
+molecular dynamics engine. A pass of up to 2,048 particles arrives on a
+128-bit position stream, is binned into an 8 x 8 x 8 cell grid, sorted by cell
+with a counting sort, swept for pairs within the list radius by four sweep
+partitions of eight filter lanes each (32 pair tests a cycle), and leaves as
+packed pair lists on a 128-bit list stream. It is built in ASAP7 at
+1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
+partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
+
+![plb_top after global placement](runs/plb_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size on their designed floorplans; clock trees, routing, GDS and the
+full sign-off run are the next stage of work.
+
+## Targets and results
+
+Figures from the bench come from `signoff run --only bench` at the commit
+given; placement figures are at SS with 5% OCV and 28 ps uncertainty, with
+placement parasitics and ideal clocks (runs/index.rst).
+
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,429 | bench test=workload, 5823f90 | met |
+| same, in cell order | reported | 8,432 | bench test=ordered, 5823f90 | figure |
+| same, counts spread by one | reported | 9,488 | bench test=spread, 5823f90 | figure, over 9,000 |
+| window-load round trip | 8 cycles at most | 5 | bench test=workload, 5823f90 | met |
+| MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist, 5823f90 | met |
+| MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, 5823f90 (RTL only) | met in RTL |
+| pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
+| plb_sweep setup at placement | 0 ps | +54.4 ps | trial-1 | met at placement |
+| plb_top setup at placement | 0 ps | -35.8 ps | trial-2, b8ef1a2 | open, within 5% of the period |
+| plb_sweep size | 26,000 cells planned | 25,065 | trial synthesis | met |
+| plb_top own size | 16,000 planned, 32,000 locked | 36,002 | trial synthesis | within the locked 1.5 x 32,000 |
+| partition outline | near 1.4:1 | 83.16 x 116.64 um core, 1.40:1 | trial-1 | met |
+| starting utilization | 56% | 55.8% | trial-1 | met |
+| channels between partitions | 10 um at most | 8.1 um in a column, 2.0 um to the spine | trial-2 floorplan | met |
+| SLVT share per level | 32% at most | 10.1% plb_sweep; top not measured | trial-1 | open at the top |
+| scan chains | 350 flops, 10% balance | counts fixed (14 per partition, 27 top), not stitched | trial synthesis | open |
+| hold at FF, flat timing, IR drop, DRC, LVS | per the specification | not run | | open |
+
+## Using the repository
+
+Tools the project needs: `signoff` (the project's sign-off command), OpenROAD
+with OpenSTA, Yosys with read_slang, Verilator, Python 3 and make, with the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+- `make ci` is the test command, which `.ci/run` calls. It runs
+  `signoff run --only lock,design,bench,mutants` on both levels, the
+  partition's flow through global placement with the floorplan and scan
+  check (`make ci-flow`), and `signoff run --early` on the placed partition
+  and the synthesized top.
+- `make plb_sweep-place` and `make plb_top-place` run a level through global
+  placement (synthesis, floorplan, power grid, pins, placement), one database
+  per stage under `build/LEVEL/`. A stage runs again when the content of its
+  inputs changes. `THREADS` sets the thread count (4 by default).
+- `python3 model/plb_model.py selftest` checks the reference model, and
+  `python3 model/plb_model.py cases --out tests/cases` writes the bench's
+  fixed cases.
+
+`build/` is meant to be a link to a scratch folder; nothing in it is
+committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench, its package, and the SRAM models with stuck-bit injection |
+| model/ | bit-exact reference model |
+| tests/cases/ | bench cases written by the model, and a bad input for the floorplan check |
+| constraints/ | one SDC per level and mode |
+| flow/ | the Tcl flow, common part and one folder per level |
+| scripts/ | the floorplan and scan check |
+| signoff/ | sign-off configurations and the specification's limits |
+| designs/ | the design description of each level |
+| doc/ | specification, interface, design review |
+| runs/ | table of runs, run records, layout pictures |
+
+## Open items
+
+- The partition and the top stop at global placement. Scan insertion, clock
+  trees, routing, GDS, hand-off views, flat timing and the full sign-off run
+  in every mode are not done, so no full `signoff run` has been made.
+- plb_top misses setup at placement by 35.8 ps (TNS -1,341 ps). The worst
+  paths start at `list_ready`, whose 420 ps input budget leaves little for
+  the merger's output-register load and the end-of-pass handshake into the
+  cycle counter. Registering the end-of-pass handshake and gating the output
+  register's clock on `list_ready` are the next RTL changes.
+- The top's own logic is 2.25 times its estimate, mostly the merger's input
+  buffers (runs/trial-synthesis.rst), and the top's die is 295 x 246 um
+  against the plan's estimate of 265 x 235 um.
+- A pass whose cell counts spread by one around four takes 9,488 cycles, over
+  the 9,000 of the four-per-cell goal, as the design review expected (DR-2).
+- Mutant survivors that change nothing at a port or register, each checked by
+  reading the logic: the cell-table read address during the clear (the read
+  is disabled), an extra read of the idle window half, `set_n` reloaded on a
+  cycle whose value is never sampled, `sum_slot` loaded a cycle early between
+  row answers that are two cycles apart, `fifo_count` not cleared at pass
+  start (it is zero at every pass end), a row-job count bit that the loader's
+  path never sets, and the loader's request cap, which its request spacing
+  never reaches.
+- The bench's random distributions draw a cell index inside an increment,
+  which Verilator evaluates twice, so those passes are not the distributions
+  the code reads as; the checks work from the beats actually taken.
+- `WLOAD_MAX` is held to 5 to 8 edges on passes where one partition runs
+  alone, and only to 8 at most on mixed passes.
+- DR-15 (a cfg reset falling near an edge) rests on the register structure;
+  RTL simulation cannot show unequal reset arrival.
