@@ -9,10 +9,10 @@ CI_OUT = build/ci
 ci: ci-function-plb_top ci-function-plb_sweep ci-early-plb_sweep ci-early-plb_top
 
 ci-function-plb_top:
-	signoff run signoff/plb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/plb_top-function
+	signoff run signoff/plb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/plb_top-function
 
 ci-function-plb_sweep:
-	signoff run signoff/plb_sweep.toml --only lock,design,bench,mutants --out $(CI_OUT)/plb_sweep-function
+	signoff run signoff/plb_sweep.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/plb_sweep-function
 
 ci-early-plb_sweep: ci-flow
 	signoff run signoff/plb_sweep.toml --early build/plb_sweep/3_1_place.odb --out $(CI_OUT)/plb_sweep-early

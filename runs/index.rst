@@ -21,7 +21,7 @@ reaches global and detailed routing.
      - cell area (um2)
    * - trial-1
      - plb_sweep
-     - 96f6536
+     - 44be2a0
      - global placement
      - +54.4
      - 0
@@ -31,7 +31,7 @@ reaches global and detailed routing.
      - 3,306 (synthesis 3,280)
    * - trial-1
      - plb_top
-     - 96f6536
+     - 7741927 RTL, flow before 96f6536
      - global placement
      - -189
      - -1,030
@@ -41,7 +41,7 @@ reaches global and detailed routing.
      - 4,881 of its own
    * - trial-2
      - plb_top
-     - b8ef1a2
+     - b8ef1a2, again at 44be2a0
      - global placement
      - -35.8
      - -1,341

@@ -30,14 +30,16 @@ placement parasitics and ideal clocks (runs/index.rst).
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist, 5823f90 | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, 5823f90 (RTL only) | met in RTL |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep setup at placement | 0 ps | +54.4 ps | trial-1 | met at placement |
-| plb_top setup at placement | 0 ps | -35.8 ps | trial-2, b8ef1a2 | open, within 5% of the period |
+| plb_sweep setup at placement | 0 ps | +54.4 ps | trial-1, 44be2a0 | met at placement |
+| plb_top setup at placement | 0 ps | -35.8 ps | trial-2, 44be2a0 | open, within 5% of the period |
 | plb_sweep size | 26,000 cells planned | 25,065 | trial synthesis | met |
 | plb_top own size | 16,000 planned, 32,000 locked | 36,002 | trial synthesis | within the locked 1.5 x 32,000 |
-| partition outline | near 1.4:1 | 83.16 x 116.64 um core, 1.40:1 | trial-1 | met |
-| starting utilization | 56% | 55.8% | trial-1 | met |
+| partition outline | near 1.4:1 | 83.16 x 116.64 um core, 1.40:1 | trial-1, 44be2a0 | met |
+| starting utilization | 56% | 55.8% | trial-1, 44be2a0 | met |
+| line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff --only coverage, 44be2a0 | met |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 29 and 17 | signoff --only mutants, 44be2a0 | met |
 | channels between partitions | 10 um at most | 8.1 um in a column, 2.0 um to the spine | trial-2 floorplan | met |
-| SLVT share per level | 32% at most | 10.1% plb_sweep; top not measured | trial-1 | open at the top |
+| SLVT share per level | 32% at most | 10.1% plb_sweep; top not measured | trial-1, 44be2a0 | open at the top |
 | scan chains | 350 flops, 10% balance | counts fixed (14 per partition, 27 top), not stitched | trial synthesis | open |
 | hold at FF, flat timing, IR drop, DRC, LVS | per the specification | not run | | open |
 
@@ -48,7 +50,7 @@ with OpenSTA, Yosys with read_slang, Verilator, Python 3 and make, with the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 - `make ci` is the test command, which `.ci/run` calls. It runs
-  `signoff run --only lock,design,bench,mutants` on both levels, the
+  `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
   partition's flow through global placement with the floorplan and scan
   check (`make ci-flow`), and `signoff run --early` on the placed partition
   and the synthesized top.
