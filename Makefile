@@ -36,13 +36,16 @@ define level_rules
 $(1)_CONFIG = flow/$(1)/config.tcl
 $(1)_SDC = constraints/$(1).func.sdc
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-image $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-cts $(1)-grt $(1)-image $(1)-check $(1)-map
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_1_floorplan.odb
 $(1)-pdn: build/$(1)/2_2_pdn.odb
 $(1)-pins: build/$(1)/2_3_pins.odb
 $(1)-place: build/$(1)/3_1_place.odb
+$(1)-cts: build/$(1)/4_1_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-map: build/$(1)/bist_scan_map.txt
 
 $(1)_SYNTH_INPUTS = flow/kit.tcl flow/synth.tcl $$($(1)_CONFIG)
 
@@ -60,7 +63,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@touch $$@
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$($(1)_VIEWS) FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) flow/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_CONFIG) $$($(1)_SDC) $$($(1)_VIEWS))
+	$$(call stamp,$$< $$(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/$(1)/floorplan.tcl $$($(1)_CONFIG) $$($(1)_SDC) $$($(1)_VIEWS))
 
 build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call openroad_stage,$(1),floorplan)
@@ -78,10 +81,27 @@ build/$(1)/2_3_pins.odb: build/$(1)/stamps/pins
 	$$(call openroad_stage,$(1),pins)
 
 build/$(1)/stamps/place: build/$(1)/2_3_pins.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/place.tcl)
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl)
 
 build/$(1)/3_1_place.odb: build/$(1)/stamps/place
 	$$(call openroad_stage,$(1),place)
+
+build/$(1)/stamps/cts: build/$(1)/3_1_place.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/cts.tcl)
+
+build/$(1)/4_1_cts.odb: build/$(1)/stamps/cts
+	$$(call openroad_stage,$(1),cts)
+
+build/$(1)/stamps/grt: build/$(1)/4_1_cts.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/grt.tcl)
+
+build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt
+	$$(call openroad_stage,$(1),grt)
+
+# The BIST and scan map, from the placed and stitched database
+build/$(1)/bist_scan_map.txt: build/$(1)/3_1_place.odb scripts/scan_map.tcl
+	@BLOCK=$(1) BUILD=build/$(1) STAGE=3_1_place $$(OPENROAD) scripts/scan_map.tcl > build/$(1)/logs/scan_map.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/scan_map.log; exit 1; }
 
 $(1)-image: build/$(1)/3_1_place.png
 

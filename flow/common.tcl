@@ -14,6 +14,10 @@ proc read_libraries {corners} {
     set corner_args {}
     if {[llength $corners] > 1} {
         define_corners {*}$corners
+        # The kit's fast RVT view of the simple gates has a few XOR and
+        # half-adder arcs that the slow view lacks. The timer keeps the arcs
+        # that both have and names each of the others.
+        suppress_message STA 1111
     }
     foreach corner $corners {
         if {[llength $corners] > 1} {
@@ -348,4 +352,105 @@ proc check_supply_pins {} {
     if {[llength $unconnected]} {
         error "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
     }
+}
+
+# The port or pin that clocks a register: back from its clock pin through
+# buffers, inverters and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set gate [$driver getInst]
+        set input [$gate findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$gate findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return [$gate getName]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The chain from a scan input port to its scan output port, as a list of
+# instances. The scan path is followed through buffers and inverters, which
+# timing repair may add to it.
+proc scan_chain {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set chain {}
+    while 1 {
+        set next {}
+        set queue [list $net]
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {$current eq "NULL" || $current in $seen} {
+                continue
+            }
+            lappend seen $current
+            foreach bterm [$current getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend next [$bterm getName]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+                    lappend next $inst
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $next] != 1} {
+            error "scan path from $port forks or ends after [llength $chain] cells: [llength $next] next"
+        }
+        set next [lindex $next 0]
+        if {[string match scan_out* $next]} {
+            return [list $chain $next]
+        }
+        if {$next in $chain} {
+            error "scan path from $port loops"
+        }
+        lappend chain $next
+        set output [$next findITerm QN]
+        if {$output eq "NULL"} {
+            set output [$next findITerm Q]
+        }
+        set net [$output getNet]
+    }
+}
+
+# Scan inputs of the level's own chains, ahead of its hardened blocks' ones
+proc own_scan_inputs {} {
+    set block [ord::get_db_block]
+    set width [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
+    set block_chains 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[string match {scan_in\[*} [$mterm getName]]} {
+                    incr block_chains
+                }
+            }
+        }
+    }
+    set ports {}
+    for {set index 0} {$index < $width - $block_chains} {incr index} {
+        lappend ports "scan_in\[$index\]"
+    }
+    return $ports
 }

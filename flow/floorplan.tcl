@@ -16,6 +16,11 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 set_dont_use $dont_use
 buffer_ports -inputs -outputs
 
+# SCAN FLOPS
+# The flops are swapped ahead of the outline, so that the starting
+# utilization counts them.
+source flow/scan_replace.tcl
+
 # OUTLINE AND MACROS
 source flow/$block/floorplan.tcl
 

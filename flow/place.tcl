@@ -1,13 +1,18 @@
 source flow/common.tcl
 load_stage 2_3_pins $corners
-check_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-set_dont_use $dont_use
+set_dont_use $sizing_dont_use
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
+
+# SCAN CHAINS
+# The scan inputs are open until here, so the constraints are checked once
+# the chains are stitched.
+source flow/scan_stitch.tcl
+check_constraints
 
 # LEGALIZATION
 # Cells that the pin stage placed beside their pins are free again.

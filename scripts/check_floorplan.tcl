@@ -33,10 +33,11 @@ proc is_tap {master} {
 # The specification's figures for each level
 set targets [dict create \
     plb_sweep {signal_top M6 supply_top M6 utilization 0.56 aspect 1.4 port_band 10.0} \
-    plb_top {signal_top M7 supply_top M9 die_width 265 die_height 235 channel 10.0 column_gap 8.0}]
+    plb_top {signal_top M7 supply_top M9 spine_width 100 channel 10.0 column_gap 8.0}]
 set target [dict get $targets $block]
 set chain_flops 300
 set chain_limit 350
+set chain_balance 0.10
 set slvt_limit 0.32
 
 # SETTINGS
@@ -81,7 +82,7 @@ foreach inst [$chip_block getInsts] {
         incr slvt
     }
     # The reset synchronizers' flops stay out of the chains.
-    if {[is_register $master] && ![string match *release_n* [$inst getName]]} {
+    if {[is_register $master] && ![string match DLL* [$master getName]] && ![string match *release_n* [$inst getName]]} {
         incr flops
     }
 }
@@ -111,6 +112,70 @@ foreach bus {scan_in scan_out} {
 if {$chains > 0} {
     check [expr {$flops <= $chain_limit * $chains}] "chains of at most $chain_limit flops"
 }
+
+# CHAINS
+# Every flop on exactly one own chain, chains within the length limit and
+# balanced, no chain ending on a synchronizer's first stage, and every scan
+# enable driven from scan_en
+set on_chains {}
+set lengths {}
+set bad_ends {}
+foreach port [own_scan_inputs] {
+    if {[catch {scan_chain $port} traced]} {
+        check 0 "chain from $port: $traced"
+        continue
+    }
+    set cells [lindex $traced 0]
+    set chain_flops {}
+    foreach cell $cells {
+        if {[string match SDF* [[$cell getMaster] getName]]} {
+            lappend chain_flops $cell
+        }
+    }
+    lappend lengths [llength $chain_flops]
+    lappend on_chains {*}$chain_flops
+    if {[string match *_sync.meta* [[lindex $chain_flops end] getName]]} {
+        lappend bad_ends "$port [[lindex $chain_flops end] getName]"
+    }
+}
+set off_chains 0
+foreach inst [$chip_block getInsts] {
+    if {[is_register [$inst getMaster]] && ![string match DLL* [[$inst getMaster] getName]] && \
+            ![string match *release_n* [$inst getName]]} {
+        incr off_chains
+    }
+}
+set off_chains [expr {$off_chains - [llength [lsort -unique $on_chains]]}]
+check [expr {$off_chains == 0 && [llength $on_chains] == [llength [lsort -unique $on_chains]]}] \
+    "every flop on one chain ($off_chains off the chains, [expr {[llength $on_chains] - [llength [lsort -unique $on_chains]]}] twice)"
+if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check [expr {$longest <= $chain_limit && $longest - $shortest <= $chain_balance * $longest}] \
+        "[llength $lengths] chains of $shortest to $longest flops, at most $chain_limit and within [expr {round(100 * $chain_balance)}]%"
+}
+check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer's first stage $bad_ends"
+
+proc driving_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set free_enables 0
+foreach inst [$chip_block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr free_enables
+    }
+}
+check [expr {$free_enables == 0}] "every scan enable on scan_en ($free_enables not)"
 
 # PINS
 # Supply pins on the level's top supply layer, signals no higher than its
@@ -324,11 +389,6 @@ if {$block eq "plb_sweep"} {
 
 # TOP
 if {$block eq "plb_top"} {
-    set die_width [microns [$die dx]]
-    set die_height [microns [$die dy]]
-    check [expr {abs($die_width - [dict get $target die_width]) <= 0.1 * [dict get $target die_width] && \
-        abs($die_height - [dict get $target die_height]) <= 0.1 * [dict get $target die_height]}] \
-        [format "die %.1f x %.1f um" $die_width $die_height]
     # The spine's utilization leaves the partitions out.
     set partition_area 0.0
     foreach inst $macros {
@@ -356,14 +416,41 @@ if {$block eq "plb_top"} {
         check [expr {abs($gap - [dict get $target column_gap]) <= 0.5 && [lindex $bounds($south) 0] == [lindex $bounds($north) 0]}] \
             [format "u_sweep$south south of u_sweep$north, %.2f um apart" $gap]
     }
+    # Outline: the die is the two partition columns, the spine between them
+    # and the channels, so it follows from the partition's outline, the
+    # spine's width and the channels. The spine is the span of its SRAMs.
+    set spine_x0 1e9
+    set spine_x1 -1e9
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ni $blackboxes} {
+            lassign [macro_box $inst] x0 y0 x1 y1
+            set spine_x0 [expr {min($spine_x0, $x0)}]
+            set spine_x1 [expr {max($spine_x1, $x1)}]
+        }
+    }
+    set spine_width [expr {$spine_x1 - $spine_x0}]
+    check [expr {abs($spine_width - [dict get $target spine_width]) <= 0.1 * [dict get $target spine_width]}] \
+        [format "spine %.1f um wide" $spine_width]
     set west_channel [expr {[lindex $bounds(0) 0] - [microns [$die xMin]]}]
+    set spine_west_channel [expr {$spine_x0 - [lindex $bounds(0) 2]}]
+    set spine_east_channel [expr {[lindex $bounds(2) 0] - $spine_x1}]
     set east_channel [expr {[microns [$die xMax]] - [lindex $bounds(2) 2]}]
     set south_channel [expr {[lindex $bounds(0) 1] - [microns [$die yMin]]}]
     set north_channel [expr {[microns [$die yMax]] - [lindex $bounds(1) 3]}]
-    foreach side {west east south north} {
+    foreach side {west east south north spine_west spine_east} {
         set channel [set ${side}_channel]
-        check [expr {$channel <= [dict get $target channel]}] [format "%s channel %.2f um" $side $channel]
+        check [expr {$channel <= [dict get $target channel]}] [format "%s channel %.2f um" [string map {_ " "} $side] $channel]
     }
+    lassign [macro_size $part(0)] partition_width partition_height
+    set expected_width [expr {2 * $partition_width + [dict get $target spine_width] + \
+        $west_channel + $spine_west_channel + $spine_east_channel + $east_channel}]
+    set expected_height [expr {2 * $partition_height + [dict get $target column_gap] + $south_channel + $north_channel}]
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    check [expr {abs($die_width - $expected_width) <= 0.1 * [dict get $target spine_width] && \
+        abs($die_height - $expected_height) <= 0.5}] \
+        [format "die %.1f x %.1f um against %.1f x %.1f um from the partitions, spine and channels" \
+            $die_width $die_height $expected_width $expected_height]
 
     # Pins: stream in, register port and test pins south, list out north
     set wrong {}

@@ -10,6 +10,9 @@ set blackbox_parameters {}
 set clock_period_ps 937.5
 set abc_script abc_speed.script
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+# Synthesis maps to plain flops, which become scan flops at the floorplan.
+# The later stages may size those.
+set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
 
 # FLOORPLAN
 set utilization 0.56
@@ -28,3 +31,10 @@ set pin_end_margin 2.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
+set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
+
+# CLOCK TREE AND REPAIR
+set clock_wire_layer M5
+set cts_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10                    ;# ps
+set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread

@@ -1,9 +1,7 @@
 set top plb_top
 set corners {SS}                       ;# timing corners of the stages up to placement
-# The partitions' chains are not stitched yet: their scan outputs are tied
-# low, so their views have no arc to the top's scan outputs.
 # The two resets are asynchronous inputs, bounded by set_max_delay alone.
-set unconstrained_waived {scan_out* rst_n cfg_rst_n}
+set unconstrained_waived {rst_n cfg_rst_n}
 
 # SYNTHESIS
 set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers
@@ -13,9 +11,16 @@ set blackbox_parameters {LANES}
 set clock_period_ps 937.5
 set abc_script abc_speed.script
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+# Synthesis maps to plain flops, which become scan flops at the floorplan.
+# The later stages may size those.
+set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
 
 # FLOORPLAN
-set utilization 0.56                   ;# of the spine, for its own cells and SRAMs
+# The spine is sized for 63% of its own cells and SRAMs at the start, which
+# makes it about 108 um wide. At 68% (100 um) the free rows between its SRAMs
+# could not hold the logic at the placement density, and the merger spilled
+# into the gaps between the partitions.
+set utilization 0.63
 set core_margin 1.08
 set column_gap 8.1                     ;# between the two partitions of a column
 set macro_halo 2.0                     ;# also the channel between partition and spine
@@ -32,4 +37,11 @@ set pin_end_margin 2.0
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+set place_density 0.70
+set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
+
+# CLOCK TREE AND REPAIR
+set clock_wire_layer M5
+set cts_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10                    ;# ps
+set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread

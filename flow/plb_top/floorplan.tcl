@@ -17,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set spine_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $column_height}] $site_width]
-set core_width [snap_up [expr {2 * ($partition_width + $macro_halo) + $spine_width}] $site_width]
+set core_width [snap_up [expr {2 * ($partition_width + 2 * $macro_halo) + $spine_width}] $site_width]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -40,6 +40,14 @@ place_fixed [find_macro u_sweep1] $core_lx $north_y R0
 place_fixed [find_macro u_sweep2] $east_x $core_ly MY
 place_fixed [find_macro u_sweep3] $east_x $north_y MY
 
+# The gap between the two partitions of a column carries wires only. Its
+# rows hold tap cells, so the keep-out is a partial one at 1%, which guides
+# global placement and is taken off before legalization.
+core_blockage $core_lx [expr {$core_ly + $partition_height}] \
+    [expr {$core_lx + $partition_width + 2 * $macro_halo}] $north_y -max_density 1
+core_blockage [expr {$east_x - 2 * $macro_halo}] [expr {$core_ly + $partition_height}] $core_ux $north_y \
+    -max_density 1
+
 # SPINE
 set spine_lx [expr {$core_lx + $partition_width + 2 * $macro_halo}]
 set spine_ux [expr {$east_x - 2 * $macro_halo}]
@@ -59,6 +67,9 @@ proc place_in_spine {inst x y orientation} {
 set stage0 [find_macro *u_stage0*u_ram]
 set stage1 [find_macro *u_stage1*u_ram]
 set stage_width [lindex [macro_size $stage0] 0]
+if {$spine_ux - $spine_lx - 2 * $stage_width < 2 * ($macro_halo + $pin_keepout)} {
+    error "the spine is too narrow for the staging buffer"
+}
 set y [expr {$core_ly + $south_band}]
 place_in_spine $stage0 $spine_lx $y MY
 set y [place_in_spine $stage1 [expr {$spine_ux - $stage_width}] $y R0]
@@ -76,6 +87,9 @@ set y [place_in_spine $cell1 [expr {$spine_ux - $cell_width}] $y R0]
 # row the banks stand in pairs whose pins face each other across a channel.
 set bank_width [lindex [macro_size [find_macro *u_bank0*u_ram]] 0]
 set pair_channel [expr {($spine_ux - $spine_lx - 4 * $bank_width - 2 * $macro_halo) / 2}]
+if {$pair_channel < 2 * $macro_halo + $pin_keepout} {
+    error [format "the spine is too narrow for the sorted store: %.1f um between a bank pair" $pair_channel]
+}
 set bank_x [list $spine_lx \
     [expr {$spine_lx + $bank_width + $pair_channel}] \
     [expr {$spine_ux - 2 * $bank_width - $pair_channel}] \
