@@ -328,7 +328,7 @@ or is the cell of i and j > i. A tested pair is a hit when
   tx^2 + ty^2 + tz^2 <= RADIUS_SQ
 
 with, for each axis, d = (coord_j - coord_i) mod 2^17 read as a 17-bit
-two's-complement number, m = |d| and t = m >> 6 (9 bits, since a tested pair
+two's-complement number, m = abs(d) and t = m >> 6 (9 bits, since a tested pair
 is never more than 2^15 - 1 apart in an axis). RADIUS_SQ is 20 bits, in units
 of 64^2 coordinate units squared.
 
@@ -622,6 +622,34 @@ then the partitions' chains, passed straight through. The top's few cfg_clk
 flops end one clk chain behind a DLLx1 lockup latch, since both clocks come
 from one 100 MHz tester clock in shift mode. Clock gates are ICGs in
 ``plb_clock_gate``, with their test enable on ``scan_en``.
+
+Floorplan and budgets
+---------------------
+
+The sizes below come from the first synthesis with scan flops in (commit
+2b9f2f9) and are set by the flow's scripts from the netlist, not typed in.
+
+plb_sweep. Its cells take 3,594 um2 and its three macros 3 x 702 = 2,107 um2.
+At 56% starting utilization the core is (3,594 + 2,107) / 0.56 = 10,182 um2,
+which at 1.4:1 is 85.32 x 119.34 um (die 87.48 x 121.50 um). Its pins sit on
+the spine edge (east, before mirroring). A 10 um band along that edge holds
+the boundary registers and the loader, the two window halves stand behind it
+as one 84 um column with their pins toward the lanes, and the list buffer
+sits in the outer half beside the encoder.
+
+plb_top. The spine holds 5,411 um2 of cells and 11,766 um2 of macros. At 63%
+it is 108.6 um wide; at 100 um the merger's cells spilled into the gaps
+between partitions. The two partitions of a column are 8.1 um apart and each
+column is 4 um from the spine, so the channels are within the 10 um limit.
+The core is 291.6 x 251.1 um. The plan's first estimate of 265 x 235 um
+assumed smaller partitions and a 100 um spine.
+
+Partition budgets. Every plb_sweep port is registered at its pin, so a path
+across the edge runs from a register on one side to a register on the other.
+60% of the period (562.5 ps) is given to the top's side and 40% (375 ps) to
+the partition's, each way; the partition's SDC sets input and output delays
+of 562.5 ps, and the top's spine registers facing the partitions carry the
+rest.
 
 Clocks and modes
 ----------------

@@ -33,6 +33,22 @@ module plb_merge (
 
   logic         out_free;
   logic         out_eop;
+  logic         out_load;
+  logic         out_clk;
+  logic         next_valid;
+  logic         next_eop;
+  logic [127:0] next_data;
+  logic         next_free;
+  logic         next_load;
+  logic         next_clk;
+  logic         skid_valid;
+  logic         skid_eop;
+  logic [127:0] skid_data;
+  logic         skid_load;
+  logic         skid_clk;
+  logic         source_busy;
+  logic         fill;
+  logic [127:0] fill_data;
   logic         in_list;
   logic [1:0]   list_part;
   logic [1:0]   last_part;
@@ -153,8 +169,8 @@ module plb_merge (
   assign chosen = in_list ? list_part : pick_part;
   assign chosen_valid = in_list | (pick_valid & ~sm_valid);
 
-  assign out_free = ~list_valid | list_ready;
-  assign emit = chosen_valid & have_beat[chosen] & out_free;
+  // A beat is drawn only while the skid register is empty, so the draw never waits on list_ready
+  assign emit = chosen_valid & have_beat[chosen] & ~skid_valid;
 
   assign beat_low = head_word[chosen];
   assign low_last = (beat_low[63:62] == 2'b10);
@@ -188,7 +204,7 @@ module plb_merge (
 
   // SLOT MAP
   // Ready depends on registers only, to keep the list port off the scatter's stall path
-  assign sm_ready = ~list_valid & ~in_list;
+  assign sm_ready = ~skid_valid & ~in_list;
   assign sm_take = sm_valid & sm_ready;
 
   // END OF PASS
@@ -213,7 +229,7 @@ module plb_merge (
     end
   end
 
-  assign eop_load = eop_req & eop_seen[1] & ~eop_sent & out_free & ~in_list & ~sm_valid
+  assign eop_load = eop_req & eop_seen[1] & ~eop_sent & ~skid_valid & ~in_list & ~sm_valid
                   & (have_word == 4'd0) & (lst_valid == 4'd0);
 
   always_comb begin
@@ -225,25 +241,87 @@ module plb_merge (
     eop_beat[31:0] = eop_pairs;
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      list_valid <= 1'b0;
-      out_eop <= 1'b0;
-    end else if (out_free) begin
-      list_valid <= sm_take | emit | eop_load;
-      out_eop <= eop_load;
+  // BEAT SOURCE
+  assign fill = sm_take | emit | eop_load;
+
+  always_comb begin
+    if (sm_take) begin
+      fill_data = sm_data;
+    end else if (emit) begin
+      fill_data = {beat_high, beat_low};
+    end else begin
+      fill_data = eop_beat;
     end
   end
 
+  // Clock enable for any cycle that can fill
+  assign source_busy = sm_valid | (have_word != 4'd0) | eop_req;
+
+  // BEAT QUEUE
+  // The output register loads only from the next-beat register, and the skid register holds a beat drawn
+  // while the output stalls, so list_ready reaches only the valid flags and two clock gates.
+  assign out_free = ~list_valid | list_ready;
+  assign next_free = ~next_valid | out_free;
+  assign out_load = next_valid & out_free;
+  assign next_load = next_free & (skid_valid | source_busy);
+  assign skid_load = ~skid_valid & source_busy;
+
+  plb_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  plb_clock_gate u_next_gate (
+    .clk     (clk),
+    .en      (next_load),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  plb_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (sm_take) begin
-      list_data <= sm_data;
-    end else if (emit) begin
-      list_data <= {beat_high, beat_low};
-    end else if (eop_load) begin
-      list_data <= eop_beat;
+    if (rst) begin
+      list_valid <= 1'b0;
+      next_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        list_valid <= next_valid;
+      end
+      if (next_free) begin
+        next_valid <= skid_valid | fill;
+      end
+      skid_valid <= (skid_valid | fill) & ~next_free;
     end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fill_data;
+    skid_eop <= eop_load;
+  end
+
+  always_ff @(posedge next_clk) begin
+    if (skid_valid) begin
+      next_data <= skid_data;
+      next_eop <= skid_eop;
+    end else begin
+      next_data <= fill_data;
+      next_eop <= eop_load;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge out_clk) begin
+    list_data <= next_data;
+    out_eop <= next_eop;
   end
 
   assign eop_taken = list_valid & list_ready & out_eop;

@@ -18,7 +18,7 @@ module plb_top (
   output logic [31:0]   cfg_rdata,
   input  logic          test_mode,
   input  logic          scan_en,
-  // The top's own chains (15:0) are left to scan insertion
+  // The top's own chains (26:0) are left to scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [82:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

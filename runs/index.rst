@@ -49,6 +49,26 @@ reaches global and detailed routing.
      - not run
      - not run
      - 4,921 of its own
+   * - trial-3
+     - plb_sweep
+     - 2b9f2f9
+     - global route
+     - +11.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 3,855 (59% with macros)
+   * - trial-3
+     - plb_top
+     - 2b9f2f9
+     - global placement
+     - -231.4
+     - -20,234
+     - +12.0
+     - not run
+     - not run
+     - 7,507 of its own
 
 Records:
 
@@ -56,5 +76,7 @@ Records:
   chain counts.
 - ``trial-placement.rst``: first placement of both levels, and the reset
   constraint that held the top back.
+- ``scan-cts-grt.rst``: scan insertion, the partition's clock tree and
+  global route, and the narrower spine that cost the top 196 ps.
 - ``mutants-first.rst``: the first mutant check, which failed with no mutant
   on.

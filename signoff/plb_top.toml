@@ -42,3 +42,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the buses and ties the outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_26"]
+reason = "DLLx1 lockup latch between the clk chain and the cfg_clk flops that end it, both clocked by one tester clock in shift mode"
