@@ -69,6 +69,16 @@ reaches global and detailed routing.
      - not run
      - not run
      - 7,507 of its own
+   * - trial-4
+     - plb_top
+     - c37600d
+     - global placement
+     - -121.3
+     - -2,191
+     - +12.3
+     - not run
+     - not run
+     - 7,609 of its own
 
 Records:
 

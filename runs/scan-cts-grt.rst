@@ -113,3 +113,34 @@ register loads from one local register.
      - 108.6
      - -231.4
      - -20,234
+
+Merger output stage
+-------------------
+
+Commit c37600d loads the merger's ``list_data`` register from a local
+next-beat register, with a skid register behind it, so ``list_ready``
+reaches five loads. The top was placed again from a clean checkout::
+
+    worst slack max -121.25
+    worst slack min 12.29
+    u_merge.next_data[71]_reg/D (SDFHx1_ASAP7_75t_L)  880.46 1001.71 -121.25 (VIOLATED)
+    scan_out[13] (output)                 534.50  647.26 -112.76 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+   * - 2b9f2f9, spine 108.6 um
+     - -231.4
+     - -20,234
+   * - c37600d, next-beat register
+     - -121.3
+     - -2,191
+
+Two causes are left. The FIFO beat selection into the next-beat register is
+still about 15 cells deep across the spine; registering one-hot row selects
+would shorten it. The scan outputs are timed in func mode against the 375 ps
+output budget, and chains stitched by placement order end far from the
+south-edge pins; the chain order should end each chain near its pin.

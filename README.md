@@ -11,9 +11,10 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 ![plb_top after global placement](runs/plb_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their designed floorplans; clock trees, routing, GDS and the
-full sign-off run are the next stage of work.
+The design is **not signed off**. Both levels are synthesized, scan-inserted
+and placed at full size on their designed floorplans, and the partition is
+clock-tree built and globally routed. Detailed routing, GDS, the top's clock
+tree and the full sign-off run are the next stage of work.
 
 ## Targets and results
 
@@ -23,24 +24,24 @@ placement parasitics and ideal clocks (runs/index.rst).
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,429 | bench test=workload, 5823f90 | met |
-| same, in cell order | reported | 8,432 | bench test=ordered, 5823f90 | figure |
-| same, counts spread by one | reported | 9,488 | bench test=spread, 5823f90 | figure, over 9,000 |
+| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,430 | bench test=workload, c37600d | met |
+| same, in cell order | reported | 8,433 | bench test=ordered, c37600d | figure |
+| same, counts spread by one | reported | 9,489 | bench test=spread, c37600d | figure, over 9,000 |
 | window-load round trip | 8 cycles at most | 5 | bench test=workload, 5823f90 | met |
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist, 5823f90 | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, 5823f90 (RTL only) | met in RTL |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep setup at placement | 0 ps | +54.4 ps | trial-1, 44be2a0 | met at placement |
-| plb_top setup at placement | 0 ps | -35.8 ps | trial-2, 44be2a0 | open, within 5% of the period |
+| plb_sweep setup and hold | 0 ps | +11.1 ps at SS, +10.0 ps hold at FF, after clock tree and global route | trial-3, 2b9f2f9 | met at global route |
+| plb_top setup at placement | 0 ps | -121.3 ps with scan (-35.8 ps before scan) | trial-4, c37600d (trial-2, 44be2a0) | open |
 | plb_sweep size | 26,000 cells planned | 25,065 | trial synthesis | met |
 | plb_top own size | 16,000 planned, 32,000 locked | 36,002 | trial synthesis | within the locked 1.5 x 32,000 |
-| partition outline | near 1.4:1 | 83.16 x 116.64 um core, 1.40:1 | trial-1, 44be2a0 | met |
-| starting utilization | 56% | 55.8% | trial-1, 44be2a0 | met |
-| line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff --only coverage, 44be2a0 | met |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 29 and 17 | signoff --only mutants, 44be2a0 | met |
-| channels between partitions | 10 um at most | 8.1 um in a column, 2.0 um to the spine | trial-2 floorplan | met |
-| SLVT share per level | 32% at most | 10.1% plb_sweep; top not measured | trial-1, 44be2a0 | open at the top |
-| scan chains | 350 flops, 10% balance | counts fixed (14 per partition, 27 top), not stitched | trial synthesis | open |
+| partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | trial-3, 2b9f2f9 | met |
+| starting utilization | 56% | 56.0% with scan flops | trial-3, 2b9f2f9 | met |
+| line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff --only coverage, c37600d and 44be2a0 | met |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 29 and 17 | signoff --only mutants, c37600d and 44be2a0 | met |
+| channels between partitions | 10 um at most | 8.1 um in a column, 4.0 um to the spine | trial-3 floorplan, 2b9f2f9 | met |
+| SLVT share per level | 32% at most | 10.1% plb_sweep, 3.8% top own cells | placed databases of trial-1 and trial-2, 44be2a0, counted in OpenROAD by master name; the project's own check is not written yet | met at placement |
+| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 27 of 289 to 290 at the top | trial-3, 2b9f2f9 | met in the database; shift simulation not run |
 | hold at FF, flat timing, IR drop, DRC, LVS | per the specification | not run | | open |
 
 ## Using the repository
@@ -83,18 +84,25 @@ committed.
 
 ## Open items
 
-- The partition and the top stop at global placement. Scan insertion, clock
-  trees, routing, GDS, hand-off views, flat timing and the full sign-off run
-  in every mode are not done, so no full `signoff run` has been made.
-- plb_top misses setup at placement by 35.8 ps (TNS -1,341 ps). The worst
-  paths start at `list_ready`, whose 420 ps input budget leaves little for
-  the merger's output-register load and the end-of-pass handshake into the
-  cycle counter. Registering the end-of-pass handshake and gating the output
-  register's clock on `list_ready` are the next RTL changes.
+- The partition stops at global route and the top at global placement.
+  Detailed routing, GDS, views from the routed partition, the top's clock
+  tree, flat timing, scan shift simulation, the four-state run and the full
+  sign-off run in every mode are not done, so no full `signoff run` has been
+  made and signoff/pending is not written yet.
+- The partition's clock skew is 162 ps, because the tree builder keeps the
+  clock gates on a tree of their own; the port-register skew limit is not
+  checked yet.
+- plb_top misses setup at placement by 121.3 ps (TNS -2,191 ps) with scan
+  in. The merger's FIFO beat selection into its next-beat register is still
+  about 15 cells deep across the spine, and the scan outputs, timed in func
+  mode, come from chain ends far from their south-edge pins
+  (runs/scan-cts-grt.rst). One-hot registered row selects in the merger and
+  a chain order that ends near the pins are the next changes.
 - The top's own logic is 2.25 times its estimate, mostly the merger's input
-  buffers (runs/trial-synthesis.rst), and the top's die is 295 x 246 um
-  against the plan's estimate of 265 x 235 um.
-- A pass whose cell counts spread by one around four takes 9,488 cycles, over
+  buffers (runs/trial-synthesis.rst). With scan the spine is 108.6 um wide
+  and the top's core 291.6 x 251.1 um, against the plan's estimate of
+  265 x 235 um for the die (doc/spec.rst, Floorplan and budgets).
+- A pass whose cell counts spread by one around four takes 9,489 cycles, over
   the 9,000 of the four-per-cell goal, as the design review expected (DR-2).
 - Mutant survivors that change nothing at a port or register, each checked by
   reading the logic: the cell-table read address during the clear (the read
