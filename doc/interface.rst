@@ -115,7 +115,7 @@ plb_top ports
      - out
      - SCAN_CHAINS
      - clk
-     - chain outputs, tied low in the RTL
+     - chain outputs; low while test_mode is low
    * - mbist_en
      - in
      - 1

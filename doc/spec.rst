@@ -617,11 +617,16 @@ Every flop but the reset synchronizers' is a scan flop. Chains are per level,
 at most 350 flops each and balanced within 10%, and are stitched in placement
 order. The chain count of each level is its flop count over 300, rounded up,
 and is fixed as the width of its ``scan_in`` and ``scan_out`` buses, which the
-RTL declares and ties low. The top's buses carry its own chains first and
-then the partitions' chains, passed straight through. The top's few cfg_clk
-flops end one clk chain behind a DLLx1 lockup latch, since both clocks come
-from one 100 MHz tester clock in shift mode. Clock gates are ICGs in
-``plb_clock_gate``, with their test enable on ``scan_en``.
+RTL declares and ties low. At RTL freeze plb_sweep has 3,960 scan flops in 14
+chains of 282 or 283, and plb_top 8,248 of its own in 28 chains of 294 or 295,
+so the top's buses are 28 + 4 x 14 = 84 bits wide. The top's buses carry its
+own chains first and then the partitions' chains, passed straight through.
+Every top-level ``scan_out`` bit is ANDed with ``test_mode``, in the RTL for
+the partitions' chains and by scan insertion for the top's own, so the pins
+stay low in functional and BIST modes and no functional path ends at them. The
+top's few cfg_clk flops end one clk chain behind a DLLx1 lockup latch, since
+both clocks come from one 100 MHz tester clock in shift mode. Clock gates are
+ICGs in ``plb_clock_gate``, with their test enable on ``scan_en``.
 
 Floorplan and budgets
 ---------------------

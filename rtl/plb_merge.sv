@@ -22,14 +22,20 @@ module plb_merge (
 );
 
   localparam int DEPTH = 12;
-  localparam int ROWS = DEPTH / 2;
 
-  logic [3:0]   have_word;
-  logic [3:0]   have_beat;
-  logic [63:0]  head_word [4];
-  logic [63:0]  next_word [4];
-  logic [3:0]   pop_one;
-  logic [3:0]   pop_two;
+  logic [63:0]        entry_word [4][DEPTH];
+  logic [DEPTH-1:0]   entry_last [4];     // entry holds the last word of a list
+  logic [DEPTH-1:0]   last_next [4];
+  logic [DEPTH-1:0]   head_next [4];
+  logic [DEPTH-1:0]   low_select [4];     // head entry of the chosen partition
+  logic [DEPTH-1:0]   high_select [4];    // entry behind it, unless the head ends its list
+  logic [3:0]         have_word;
+  logic [3:0]         have_any;
+  logic [3:0]         have_beat;
+  logic [3:0]         head_last;
+  logic [3:0]         next_last;
+  logic [3:0]         pop_one;
+  logic [3:0]         pop_two;
 
   logic         out_free;
   logic         out_eop;
@@ -50,13 +56,17 @@ module plb_merge (
   logic         fill;
   logic [127:0] fill_data;
   logic         in_list;
-  logic [1:0]   list_part;
   logic [1:0]   last_part;
+  logic [1:0]   last_part_next;
   logic [1:0]   pick_part;
-  logic         pick_valid;
+  logic [3:0]   choice;               // one-hot chosen partition
+  logic [3:0]   choice_next;
   logic [1:0]   chosen;
   logic         chosen_valid;
+  logic         chosen_beat;
+  logic         list_end;
   logic         emit;
+  logic         fifos_empty;
   logic [63:0]  beat_low;
   logic [63:0]  beat_high;
   logic         low_last;
@@ -70,77 +80,66 @@ module plb_merge (
   logic [127:0] eop_beat;
 
   // INPUT FIFOS
-  // Even and odd words sit in separate rows, so the two words of a beat need one read of each.
   for (genvar p = 0; p < 4; p++) begin : g_fifo
-    logic [63:0]  even_mem [ROWS];
-    logic [63:0]  odd_mem [ROWS];
-    logic [3:0]   wptr;
-    logic [3:0]   rptr;
-    logic [3:0]   count;
-    logic [3:0]   count_next;
-    logic [2:0]   even_row;
-    logic [63:0]  even_word;
-    logic [63:0]  odd_word;
-    logic         ready_q;
+    logic [3:0]         wptr;
+    logic [DEPTH-1:0]   head;             // one-hot read pointer
+    logic [DEPTH-1:0]   head_step_one;
+    logic [DEPTH-1:0]   head_step_two;
+    logic [DEPTH-1:0]   written;
+    logic               in_last;
+    logic [3:0]         count;
+    logic [3:0]         count_next;
+    logic               ready_q;
 
-    assign even_row = (rptr[0] && (rptr[3:1] == 3'(ROWS - 1))) ? 3'd0 : rptr[3:1] + 3'(rptr[0]);
-    assign even_word = even_mem[even_row];
-    assign odd_word = odd_mem[rptr[3:1]];
-    assign head_word[p] = rptr[0] ? odd_word : even_word;
-    assign next_word[p] = rptr[0] ? even_word : odd_word;
+    assign in_last = (lst_data[64*p+62 +: 2] == 2'b10);
+    assign written = lst_valid[p] ? DEPTH'(1) << wptr : '0;
+    assign last_next[p] = (entry_last[p] & ~written) | (written & {DEPTH{in_last}});
+
+    assign head_step_one = {head[DEPTH-2:0], head[DEPTH-1]};
+    assign head_step_two = {head[DEPTH-3:0], head[DEPTH-1:DEPTH-2]};
+    assign head_next[p] = pop_two[p] ? head_step_two : (pop_one[p] ? head_step_one : head);
+
+    assign head_last[p] = |(head & entry_last[p]);
+    assign next_last[p] = |(head_step_one & entry_last[p]);
     assign have_word[p] = (count != 4'd0);
-    assign have_beat[p] = (count > 4'd1) | (have_word[p] & (head_word[p][63:62] == 2'b10));
+    assign have_any[p] = have_word[p] | lst_valid[p];
+    assign have_beat[p] = (count > 4'd1) | (have_word[p] & head_last[p]);
     assign count_next = count + 4'(lst_valid[p]) - 4'(pop_one[p]) - 4'({pop_two[p], 1'b0});
 
-    // Each row has its own clock gate, which saves a hold multiplexer on every stored bit.
-    for (genvar r = 0; r < ROWS; r++) begin : g_row
-      logic         even_clk;
-      logic         odd_clk;
-      logic [63:0]  even_value;
-      logic [63:0]  odd_value;
+    // Each entry has its own clock gate, which saves a hold multiplexer on every stored bit.
+    // The last-word flag repeats the tag, so that the control logic reads no data bit.
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic         entry_clk;
+      logic [63:0]  value;
+      logic         last;
 
-      plb_clock_gate u_even_gate (
+      plb_clock_gate u_gate (
         .clk     (clk),
-        .en      (lst_valid[p] & ~wptr[0] & (wptr[3:1] == 3'(r))),
+        .en      (written[e]),
         .scan_en (scan_en),
-        .gclk    (even_clk)
+        .gclk    (entry_clk)
       );
 
-      plb_clock_gate u_odd_gate (
-        .clk     (clk),
-        .en      (lst_valid[p] & wptr[0] & (wptr[3:1] == 3'(r))),
-        .scan_en (scan_en),
-        .gclk    (odd_clk)
-      );
-
-      always_ff @(posedge even_clk) begin
-        even_value <= lst_data[64*p +: 64];
+      always_ff @(posedge entry_clk) begin
+        value <= lst_data[64*p +: 64];
+        last <= in_last;
       end
 
-      always_ff @(posedge odd_clk) begin
-        odd_value <= lst_data[64*p +: 64];
-      end
-
-      assign even_mem[r] = even_value;
-      assign odd_mem[r] = odd_value;
+      assign entry_word[p][e] = value;
+      assign entry_last[p][e] = last;
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         wptr <= '0;
-        rptr <= '0;
+        head <= DEPTH'(1);
         count <= '0;
         ready_q <= 1'b0;
       end else begin
         if (lst_valid[p]) begin
           wptr <= (wptr == 4'(DEPTH - 1)) ? 4'd0 : wptr + 4'd1;
         end
-        if (pop_one[p]) begin
-          rptr <= (rptr == 4'(DEPTH - 1)) ? 4'd0 : rptr + 4'd1;
-        end
-        if (pop_two[p]) begin
-          rptr <= (rptr >= 4'(DEPTH - 2)) ? rptr - 4'(DEPTH - 2) : rptr + 4'd2;
-        end
+        head <= head_next[p];
         count <= count_next;
         ready_q <= (count_next <= 4'(DEPTH - 8));
       end
@@ -153,39 +152,44 @@ module plb_merge (
   end
 
   // LIST SELECTION
-  // Round robin from the partition after the last one started
+  // The choice register holds the partition of the list under way, or else the round-robin pick.
+  assign chosen = {choice[3] | choice[2], choice[3] | choice[1]};
+  assign fifos_empty = (have_word == 4'd0);
+
+  // A new list waits while the slot map is still coming
+  assign chosen_valid = in_list | (~fifos_empty & ~sm_valid);
+  assign chosen_beat = |(choice & have_beat);
+  assign low_last = |(choice & head_last);
+  assign high_last = |(choice & next_last);
+
+  // A beat is drawn only while the skid register is empty, so the draw never waits on list_ready
+  assign emit = chosen_valid & chosen_beat & ~skid_valid;
+  assign list_end = emit & (low_last | high_last);
+
+  for (genvar p = 0; p < 4; p++) begin : g_pop
+    assign pop_one[p] = emit & choice[p] & low_last;
+    assign pop_two[p] = emit & choice[p] & ~low_last;
+  end
+
+  // Round robin from the partition after the last one started, over the words held after this cycle
+  // A partition that ends its list now is counted as holding a word. It comes last in the order, and a
+  // choice of a partition without a word is never used.
+  assign last_part_next = (chosen_valid & ~in_list) ? chosen : last_part;
+
   always_comb begin
-    pick_part = '0;
-    pick_valid = 1'b0;
-    for (int k = 1; k <= 4; k++) begin
-      if (have_word[2'(last_part + 2'(k))] && !pick_valid) begin
-        pick_part = 2'(last_part + 2'(k));
-        pick_valid = 1'b1;
+    pick_part = last_part_next;
+    for (int k = 3; k >= 1; k--) begin
+      if (have_any[2'(last_part_next + 2'(k))]) begin
+        pick_part = 2'(last_part_next + 2'(k));
       end
     end
   end
 
-  // A new list waits while the slot map is still coming
-  assign chosen = in_list ? list_part : pick_part;
-  assign chosen_valid = in_list | (pick_valid & ~sm_valid);
-
-  // A beat is drawn only while the skid register is empty, so the draw never waits on list_ready
-  assign emit = chosen_valid & have_beat[chosen] & ~skid_valid;
-
-  assign beat_low = head_word[chosen];
-  assign low_last = (beat_low[63:62] == 2'b10);
-  assign high_last = (next_word[chosen][63:62] == 2'b10);
-  assign beat_high = low_last ? 64'd0 : next_word[chosen];
-
-  for (genvar p = 0; p < 4; p++) begin : g_pop
-    assign pop_one[p] = emit & (chosen == 2'(p)) & low_last;
-    assign pop_two[p] = emit & (chosen == 2'(p)) & ~low_last;
-  end
+  assign choice_next = (chosen_valid & ~list_end) ? choice : 4'b0001 << pick_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_list <= 1'b0;
-      list_part <= '0;
       last_part <= 2'd3;
     end else begin
       if (emit) begin
@@ -193,11 +197,36 @@ module plb_merge (
       end else begin
         in_list <= chosen_valid;
       end
-      if (chosen_valid) begin
-        list_part <= chosen;
-      end
-      if (chosen_valid & ~in_list) begin
-        last_part <= chosen;
+      last_part <= last_part_next;
+    end
+  end
+
+  // BEAT SELECTS
+  // The choice and the one-hot entry selects are registered a cycle ahead, so a beat is an AND-OR of the
+  // FIFO entries. They are reloaded in every cycle and need no reset, since no beat is drawn in the first
+  // cycle after reset.
+  always_ff @(posedge clk) begin
+    choice <= choice_next;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_select
+    logic [DEPTH-1:0]   open_next;        // head entries not ending a list
+
+    assign open_next = head_next[p] & ~last_next[p];
+
+    always_ff @(posedge clk) begin
+      low_select[p] <= {DEPTH{choice_next[p]}} & head_next[p];
+      high_select[p] <= {DEPTH{choice_next[p]}} & {open_next[DEPTH-2:0], open_next[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    beat_low = '0;
+    beat_high = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        beat_low = beat_low | ({64{low_select[p][e]}} & entry_word[p][e]);
+        beat_high = beat_high | ({64{high_select[p][e]}} & entry_word[p][e]);
       end
     end
   end
@@ -229,8 +258,8 @@ module plb_merge (
     end
   end
 
-  assign eop_load = eop_req & eop_seen[1] & ~eop_sent & ~skid_valid & ~in_list & ~sm_valid
-                  & (have_word == 4'd0) & (lst_valid == 4'd0);
+  assign eop_load = eop_req & eop_seen[1] & ~eop_sent & ~skid_valid & ~in_list & ~sm_valid & fifos_empty
+                  & (lst_valid == 4'd0);
 
   always_comb begin
     eop_beat = '0;
@@ -244,13 +273,15 @@ module plb_merge (
   // BEAT SOURCE
   assign fill = sm_take | emit | eop_load;
 
+  // The beat multiplexer does not wait for emit, because a beat that is not drawn only fills a register that
+  // stays invalid.
   always_comb begin
     if (sm_take) begin
       fill_data = sm_data;
-    end else if (emit) begin
-      fill_data = {beat_high, beat_low};
-    end else begin
+    end else if (fifos_empty) begin
       fill_data = eop_beat;
+    end else begin
+      fill_data = {beat_high, beat_low};
     end
   end
 

@@ -18,11 +18,11 @@ module plb_top (
   output logic [31:0]   cfg_rdata,
   input  logic          test_mode,
   input  logic          scan_en,
-  // The top's own chains (26:0) are left to scan insertion
+  // The top's own chains (27:0) are left to scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [82:0]   scan_in,
+  input  logic [83:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [82:0]   scan_out,
+  output logic [83:0]   scan_out,
   input  logic          mbist_en,
   output logic          mbist_done,
   output logic          mbist_fail
@@ -65,6 +65,7 @@ module plb_top (
 
   // PARTITION PORTS, PARTITION SIDE
   logic [3:0]   sweep_req_valid;
+  logic [55:0]  sweep_scan_out;
   logic [43:0]  sweep_req_first;
   logic [35:0]  sweep_req_count;
   logic [3:0]   sweep_req_held;
@@ -565,8 +566,8 @@ module plb_top (
     .bist_fail       (sweep_bist_fail[2:0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[40:27]),
-    .scan_out        (scan_out[40:27])
+    .scan_in         (scan_in[41:28]),
+    .scan_out        (sweep_scan_out[13:0])
   );
 
   plb_sweep u_sweep1 (
@@ -602,8 +603,8 @@ module plb_top (
     .bist_fail       (sweep_bist_fail[5:3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[54:41]),
-    .scan_out        (scan_out[54:41])
+    .scan_in         (scan_in[55:42]),
+    .scan_out        (sweep_scan_out[27:14])
   );
 
   plb_sweep u_sweep2 (
@@ -639,8 +640,8 @@ module plb_top (
     .bist_fail       (sweep_bist_fail[8:6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[68:55]),
-    .scan_out        (scan_out[68:55])
+    .scan_in         (scan_in[69:56]),
+    .scan_out        (sweep_scan_out[41:28])
   );
 
   plb_sweep u_sweep3 (
@@ -676,11 +677,16 @@ module plb_top (
     .bist_fail       (sweep_bist_fail[11:9]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[82:69]),
-    .scan_out        (scan_out[82:69])
+    .scan_in         (scan_in[83:70]),
+    .scan_out        (sweep_scan_out[55:42])
   );
 
   // SCAN
-  assign scan_out[26:0] = '0;
+  // SCAN OUTPUTS
+  // Every scan output is held low outside test mode, so that no functional
+  // path reaches a scan_out pin. Scan insertion gates the top's own chains
+  // the same way.
+  assign scan_out[27:0] = '0;
+  assign scan_out[83:28] = sweep_scan_out & {56{test_mode}};
 
 endmodule

@@ -45,5 +45,5 @@ reason = "scan chains are stitched after placement; the RTL declares the buses a
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_26"]
+names = ["scan_lockup_27"]
 reason = "DLLx1 lockup latch between the clk chain and the cfg_clk flops that end it, both clocked by one tester clock in shift mode"
