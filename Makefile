@@ -36,7 +36,7 @@ define level_rules
 $(1)_CONFIG = flow/$(1)/config.tcl
 $(1)_SDC = constraints/$(1).func.sdc
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-cts $(1)-grt $(1)-image $(1)-check $(1)-map
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-image $(1)-check $(1)-map
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_1_floorplan.odb
@@ -45,6 +45,10 @@ $(1)-pins: build/$(1)/2_3_pins.odb
 $(1)-place: build/$(1)/3_1_place.odb
 $(1)-cts: build/$(1)/4_1_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-route: build/$(1)/5_2_route.odb
+$(1)-eco: build/$(1)/5_3_eco.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
 $(1)-map: build/$(1)/bist_scan_map.txt
 
 $(1)_SYNTH_INPUTS = flow/kit.tcl flow/synth.tcl $$($(1)_CONFIG)
@@ -98,6 +102,43 @@ build/$(1)/stamps/grt: build/$(1)/4_1_cts.odb FORCE
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt
 	$$(call openroad_stage,$(1),grt)
 
+build/$(1)/stamps/route: build/$(1)/5_1_grt.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/route.tcl)
+
+build/$(1)/5_2_route.odb: build/$(1)/stamps/route
+	$$(call openroad_stage,$(1),route)
+
+build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl)
+
+build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
+	$$(call openroad_stage,$(1),eco)
+
+build/$(1)/stamps/final: build/$(1)/5_3_eco.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/final.tcl)
+
+build/$(1)/6_final.odb: build/$(1)/stamps/final
+	$$(call openroad_stage,$(1),final)
+
+# GDS
+# The technology file names every LEF by its full path, so that the DEF's
+# vias are found wherever it lies.
+build/$(1)/klayout.lyt: $$(KIT_LYT) FORCE
+	@mkdir -p $$(@D)
+	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT_LYT) --output $$@.new \
+	    --lef-files $$(KIT_LEFS) $$($(1)_LEFS) --reference-dir $$(abspath build/$(1)) > /dev/null
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/klayout.lyt $$($(1)_GDS)
+	@echo "$(1): gds"
+	@GDS_ALLOW_EMPTY='$$(GDS_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	    -rd in_files="$$(KIT_GDS) $$($(1)_GDS)" -rd seal_file= -rd out_file=build/$(1)/6_final.tmp.gds \
+	    -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	    -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+	@! grep -E '^\[(ERROR|WARNING)\]' build/$(1)/logs/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
+	@mv build/$(1)/6_final.tmp.gds $$@
+
 # The BIST and scan map, from the placed and stitched database
 build/$(1)/bist_scan_map.txt: build/$(1)/3_1_place.odb scripts/scan_map.tcl
 	@BLOCK=$(1) BUILD=build/$(1) STAGE=3_1_place $$(OPENROAD) scripts/scan_map.tcl > build/$(1)/logs/scan_map.log 2>&1 \
@@ -115,19 +156,36 @@ build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
 	    $$(OPENROAD) flow/image.tcl > build/$(1)/logs/image.log 2>&1 || { tail -20 build/$(1)/logs/image.log; exit 1; }
 endef
 
-# The partition's views for the top, from its placed database, one corner a
+# The partition's views for the top, from its routed database, one corner a
 # session.
 plb_top_VIEWS = build/plb_sweep/views/plb_sweep.lef \
     build/plb_sweep/views/plb_sweep_SS.lib \
     build/plb_sweep/views/plb_sweep_TT.lib \
     build/plb_sweep/views/plb_sweep_FF.lib
 
+# KIT FILES FOR THE GDS
+PYTHON_EXE ?= python3
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fakerams have no layout, and the kit's GDS leaves out a few flop cells
+# that the design does not use.
+GDS_EMPTY = fakeram.*|fakeregfile.*|DFFHQN[VH][24].*
+
+plb_sweep_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef
+plb_sweep_GDS =
+plb_top_LEFS = $(foreach name,fakeram_256x64 fakeram7_256x256 fakeregfile_128x64,$(KIT_DIR)/lef/$(name).lef) \
+    $(abspath build/plb_sweep/views/plb_sweep.lef)
+plb_top_GDS = build/plb_sweep/6_final.gds
+
 $(eval $(call level_rules,plb_sweep))
 $(eval $(call level_rules,plb_top))
 
 plb_sweep-views: $(plb_top_VIEWS)
 
-build/plb_sweep/stamps/views: build/plb_sweep/3_1_place.odb FORCE
+build/plb_sweep/stamps/views: build/plb_sweep/6_final.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/views.tcl constraints/plb_sweep.func.sdc)
 
 build/plb_sweep/views/plb_sweep.lef: build/plb_sweep/stamps/views

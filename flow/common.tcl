@@ -99,15 +99,11 @@ proc check_constraints {} {
     }
 }
 
-# Every macro is placed and fixed, lies inside the core on the row and site
-# grid, and overlaps no other macro.
+# Every macro is placed and fixed, lies inside the core with its pins on the
+# routing tracks, and overlaps no other macro.
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set row [lindex [$block getRows] 0]
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set row_height [$site getHeight]
     set boxes {}
     set errors 0
     foreach inst [$block getInsts] {
@@ -128,8 +124,11 @@ proc check_macros {} {
             puts "macro $name lies outside the core"
             incr errors
         }
-        if {($llx - [$core xMin]) % $site_width || ($lly - [$core yMin]) % $row_height} {
-            puts "macro $name is off the site grid"
+        set dbu [$block getDbUnitsPerMicron]
+        set placed [list [expr {double($llx) / $dbu}] [expr {double($lly) / $dbu}]]
+        lassign [track_origin [$inst getMaster] [$inst getOrient] {*}$placed down down] x y
+        if {round($x * $dbu) != $llx || round($y * $dbu) != $lly} {
+            puts "macro $name has its pins off the routing tracks"
             incr errors
         }
         foreach {other other_box} $boxes {
@@ -195,6 +194,63 @@ proc macro_size {inst} {
 proc place_fixed {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus LOCKED
+}
+
+# The centre of a macro's first signal pin, from its lower-left corner, in
+# the given orientation, with the pin's layer (dbu)
+proc pin_offset {master orientation} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        switch $orientation {
+            R0 {}
+            MY {set x [expr {$width - $x}]}
+            MX {set y [expr {$height - $y}]}
+            R180 {set x [expr {$width - $x}]; set y [expr {$height - $y}]}
+            default {error "orientation $orientation is not handled"}
+        }
+        return [list $x $y [[$box getTechLayer] getName]]
+    }
+    error "[$master getName] has no signal pin"
+}
+
+# The first track of a pattern: origin and step (dbu)
+proc track_pattern {layer_name axis} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    lassign [$grid getGridPattern$axis 0] origin count step
+    return [list $origin $step]
+}
+
+# A macro's pins are on a horizontal layer along its side edges. Each pin is
+# placed on a track of that layer and on a track of the vertical layer above
+# it, so that the router reaches it straight and no wire has to jog onto it.
+proc track_origin {master orientation x y x_round y_round} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [pin_offset $master $orientation] pin_x pin_y layer_name
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set above [[$layer getUpperLayer] getUpperLayer]
+    set origin {}
+    foreach value [list $x $y] offset [list $pin_x $pin_y] round [list $x_round $y_round] \
+            pattern [list [track_pattern [$above getName] X] [track_pattern $layer_name Y]] {
+        lassign $pattern track step
+        set steps [expr {(round($value * $dbu) + $offset - $track) / double($step)}]
+        set steps [expr {$round eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+        lappend origin [expr {(int($steps) * $step + $track - $offset) / double($dbu)}]
+    }
+    return $origin
+}
+
+proc place_on_tracks {inst x y orientation x_round y_round} {
+    lassign [track_origin [$inst getMaster] $orientation $x $y $x_round $y_round] x y
+    place_fixed $inst $x $y $orientation
+    return [list $x $y]
 }
 
 # Port bits whose names match the patterns, in the order of the patterns,
@@ -381,7 +437,7 @@ proc clock_root {inst} {
 
 # The chain from a scan input port to its scan output port, as a list of
 # instances. The scan path is followed through buffers and inverters, which
-# timing repair may add to it.
+# timing repair may add to it, and through the test-mode gate at its end.
 proc scan_chain {port} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
@@ -411,6 +467,8 @@ proc scan_chain {port} {
                 if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
                     lappend next $inst
                 } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                } elseif {$pin eq "A" && [string match scan_out_*_gate [$inst getName]]} {
                     lappend queue [[$inst findITerm Y] getNet]
                 }
             }

@@ -20,12 +20,14 @@ detailed_placement
 # MACRO CLOCKS
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the flops around them. Their clock pins are taken off the clock
-# net here and hung on the register tree's nearest leaf afterwards.
+# net here and hung on the register tree's nearest leaf afterwards. The
+# partitions stay on the builder's macro tree, which allows for the
+# insertion delay that their timing views give.
 set chip_block [ord::get_db_block]
 set clock_net [[$chip_block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] getName] in $macros} {
         lappend macro_clock_pins $iterm
     }
 }

@@ -38,3 +38,13 @@ proc kit_macro_lef {name} {
     global platform_dir
     return $platform_dir/lef/$name.lef
 }
+
+# Fill and decap cells of each flavour, since a gap takes the implant of the
+# cells beside it
+set fill_cells {}
+foreach tag {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -104,6 +104,11 @@ proc place_beside {inst other} {
 # tie held low, is moved to the chain's last flop.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Where the RTL holds the other scan outputs low outside test mode, the own
+# chains' outputs get the same AND gate.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$chip_block findBTerm test_mode] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set cells [lindex $members $chain]
     set port [$chip_block findBTerm "scan_in\[$chain\]"]
@@ -138,6 +143,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set out_buffer [[$out_net getFirstOutput] getInst]
     set tie_net [[$out_buffer findITerm A] getNet]
     [$out_buffer findITerm A] disconnect
+    if {$scan_out_gated} {
+        set gate [odb::dbInst_create $chip_block $gate_master scan_out_${chain}_gate]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $test_mode_net
+        set net [odb::dbNet_create $chip_block scan_out_${chain}_gated]
+        [$gate findITerm Y] connect $net
+        place_beside $gate $out_buffer
+    }
     [$out_buffer findITerm A] connect $net
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]

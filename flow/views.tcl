@@ -6,14 +6,18 @@ file mkdir $build/views
 # The obstructions cover every layer that the partition uses, M1 to M6, so
 # the top routes over it on M7 only.
 if {$view eq "lef"} {
-    read_db $build/3_1_place.odb
+    read_db $build/6_final.odb
     write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
     exit
 }
 
 # TIMING VIEW
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output.
-load_stage 3_1_place [list $view]
-estimate_parasitics -placement
+# corner's clock-to-output. The mode pins are left free, so that the view
+# holds the scan paths for the top's shift mode as well as the functional
+# ones.
+set ::clock_tree_built 1
+load_stage 6_final [list $view]
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_spef $build/6_final.spef
 write_timing_model -library_name ${block}_$view -cell_name $block $build/views/${block}_$view.lib

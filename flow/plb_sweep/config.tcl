@@ -32,6 +32,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
 set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
+set scan_out_gated 0
 
 # CLOCK TREE AND REPAIR
 set clock_wire_layer M5

@@ -28,8 +28,8 @@ set window_x [snap_down [expr {$core_ux - $port_band - $macro_halo - $macro_widt
 set window_x [expr {$core_lx + $window_x}]
 set window_y [snap_down [expr {($core_height / 2) - $macro_height}] $row_height]
 set window_y [expr {$core_ly + $window_y}]
-place_fixed $window0 $window_x $window_y R0
-place_fixed $window1 $window_x [expr {$core_ly + [snap_up [expr {$window_y - $core_ly + $macro_height}] $row_height]}] R0
+lassign [place_on_tracks $window0 $window_x $window_y R0 down down] window_x window_y
+place_on_tracks $window1 $window_x [expr {$window_y + $macro_height}] R0 down up
 
 # LIST BUFFER
 # The list buffer sits in the outer half, in the north-west corner, mirrored
@@ -37,7 +37,7 @@ place_fixed $window1 $window_x [expr {$core_ly + [snap_up [expr {$window_y - $co
 set list [find_macro *u_list*u_ram]
 lassign [macro_size $list] list_width list_height
 set list_y [snap_down [expr {$core_height - $list_height}] $row_height]
-place_fixed $list $core_lx [expr {$core_ly + $list_y}] MY
+place_on_tracks $list $core_lx [expr {$core_ly + $list_y}] MY up down
 
 # HALOS AND KEEP-OUTS
 # The halo is a hard blockage, so that global placement keeps out of it too.

@@ -39,6 +39,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
 set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
+set scan_out_gated 1                   ;# as the RTL gates the partitions' chains
 
 # CLOCK TREE AND REPAIR
 set clock_wire_layer M5

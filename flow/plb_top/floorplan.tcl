@@ -35,10 +35,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 # pins face the spine. u_sweep0 and u_sweep2 are the south ones.
 set north_y [expr {$core_uy - $partition_height}]
 set east_x [expr {$core_lx + [snap_down [expr {$core_width - $partition_width}] $site_width]}]
-place_fixed [find_macro u_sweep0] $core_lx $core_ly R0
-place_fixed [find_macro u_sweep1] $core_lx $north_y R0
-place_fixed [find_macro u_sweep2] $east_x $core_ly MY
-place_fixed [find_macro u_sweep3] $east_x $north_y MY
+place_on_tracks [find_macro u_sweep0] $core_lx $core_ly R0 up up
+place_on_tracks [find_macro u_sweep1] $core_lx $north_y R0 up down
+place_on_tracks [find_macro u_sweep2] $east_x $core_ly MY down up
+place_on_tracks [find_macro u_sweep3] $east_x $north_y MY down down
 
 # The gap between the two partitions of a column carries wires only. Its
 # rows hold tap cells, so the keep-out is a partial one at 1%, which guides
@@ -52,13 +52,10 @@ core_blockage [expr {$east_x - 2 * $macro_halo}] [expr {$core_ly + $partition_he
 set spine_lx [expr {$core_lx + $partition_width + 2 * $macro_halo}]
 set spine_ux [expr {$east_x - 2 * $macro_halo}]
 
-# Places a macro with its lower-left corner at (x, y) in the spine, snapped
-# to the site and row grid, and returns its top edge.
+# Places a macro with its lower-left corner near (x, y) in the spine, its
+# pins on the tracks and inside the spine, and returns its top edge.
 proc place_in_spine {inst x y orientation} {
-    global core_lx core_ly site_width row_height
-    set x [expr {$core_lx + [snap_down [expr {$x - $core_lx}] $site_width]}]
-    set y [expr {$core_ly + [snap_up [expr {$y - $core_ly}] $row_height]}]
-    place_fixed $inst $x $y $orientation
+    lassign [place_on_tracks $inst $x $y $orientation [expr {$orientation eq "MY" ? "up" : "down"}] up] x y
     return [expr {$y + [lindex [macro_size $inst] 1]}]
 }
 

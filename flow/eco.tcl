@@ -1,0 +1,85 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+set corners {SS FF}
+load_stage 5_2_route $corners
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $sizing_dont_use
+
+# PARASITICS
+# The repairs below work on the routed wires' extracted parasitics, which
+# differ from the global route's estimate that the earlier stages repaired.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_2_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# SNAPSHOT
+# Cells before the repair, to find what it touched
+set chip_block [ord::get_db_block]
+remove_fillers
+set cells_before [dict create]
+foreach inst [$chip_block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# The global router keeps no state in the database, so the guides of the
+# routed design are made again first, from the same placement, and the
+# incremental route then replaces only those of the changed nets. Slew and
+# load get a margin, since new wires are timed on an estimate until the
+# final extraction.
+global_route
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $sizing_dont_use
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so no other cell moves off its wires.
+set locked {}
+foreach inst [$chip_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal wire is routed again on the repaired guides. Keeping the
+# unchanged nets' wires left the router with wires that no longer met their
+# pins after it had moved neighbours (checkConnectivity break, then a crash).
+global_route -end_incremental
+foreach net [$chip_block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ROUTE
+detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -output_maze $build/reports/eco_maze.log \
+    -verbose 1
+puts "detailed route violations: [detailed_route_num_drvs]"
+
+save_stage 5_3_eco

@@ -1,0 +1,30 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 5_1_grt {SS}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# FILL
+# Every row is filled ahead of detailed routing, so the router sees the
+# decap cells' rails and no wire has to move for them afterwards.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# DETAILED ROUTE
+file mkdir $build/reports
+detailed_route \
+    -output_drc $build/reports/route_drc.rpt \
+    -output_maze $build/reports/route_maze.log \
+    -verbose 1
+
+# ANTENNAS
+# The kit's technology file has no antenna rules, so this reports nothing
+# and stays for a kit change.
+check_antennas -report_file $build/reports/antennas.rpt
+
+puts "detailed route violations: [detailed_route_num_drvs]"
+
+save_stage 5_2_route
