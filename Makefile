@@ -7,7 +7,7 @@ YOSYS = yosys
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow test-check-floorplan plb_sweep-views
+.PHONY: FORCE ci-flow test-check-floorplan plb_sweep-views bumps signoff
 
 # A stage is redone when the hash of its inputs changes, not their dates.
 # Each stamp holds the hashes of the stage's scripts and of the previous
@@ -226,4 +226,26 @@ ci-flow:
 clean-%:
 	rm -rf build/$*
 
-include ci.mk
+include ci.mk mk/gatesim.mk mk/checks.mk
+
+# POWER SOURCES
+# The top's bump grid, as signoff's feed points, from its power grid
+bumps: build/plb_top/2_2_pdn.odb scripts/bump_sources.tcl
+	@BLOCK=plb_top BUILD=build/plb_top $(OPENROAD) scripts/bump_sources.tcl > build/plb_top/logs/bumps.log 2>&1 \
+	    || { tail -20 build/plb_top/logs/bumps.log; exit 1; }
+	@grep -E 'bumps' build/plb_top/logs/bumps.log
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command at each level,
+# then the project's own checks. Every part runs, and any failure fails it.
+SIGNOFF_OWN = scan-sim-plb_sweep scan-sim-plb_top xcheck-plb_top targets flat-timing \
+    test-scan-sim test-xcheck test-targets test-flat-timing
+
+signoff:
+	@status=0; \
+	    $(MAKE) THREADS=$(THREADS) plb_sweep-gds plb_sweep-views plb_sweep-map || status=1; \
+	    signoff run signoff/plb_sweep.toml -j $(THREADS) || status=1; \
+	    $(MAKE) THREADS=$(THREADS) plb_top-gds plb_top-map bumps || status=1; \
+	    signoff run signoff/plb_top.toml -j $(THREADS) || status=1; \
+	    for check in $(SIGNOFF_OWN); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
+	    exit $$status

@@ -53,3 +53,8 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives registered from the top's synchronizer, so the partition has no synchronizer for test_mode to bypass; the pin stays for a uniform test interface"

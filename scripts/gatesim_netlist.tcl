@@ -1,0 +1,2 @@
+read_db $::env(DB)
+write_verilog $::env(NETLIST)
