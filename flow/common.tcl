@@ -127,6 +127,9 @@ proc check_macros {} {
         set dbu [$block getDbUnitsPerMicron]
         set placed [list [expr {double($llx) / $dbu}] [expr {double($lly) / $dbu}]]
         lassign [track_origin [$inst getMaster] [$inst getOrient] {*}$placed down down] x y
+        if {[[$inst getMaster] getName] in $::blackboxes} {
+            set x [lindex $placed 0]
+        }
         if {round($x * $dbu) != $llx || round($y * $dbu) != $lly} {
             puts "macro $name has its pins off the routing tracks"
             incr errors

@@ -20,6 +20,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# A routed design with nothing to repair is kept as it is.
+set hold_slack [sta::worst_slack -min]
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "before the ECO: hold slack %.2f ps, %d slew and load violations" $hold_slack $drv_count]
+if {$hold_slack >= 0 && $drv_count == 0} {
+    save_stage 5_3_eco
+    exit
+}
+
 # SNAPSHOT
 # Cells before the repair, to find what it touched
 set chip_block [ord::get_db_block]

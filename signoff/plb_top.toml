@@ -1,10 +1,13 @@
-include = "signoff/plb_top.limits.toml"
+include = ["signoff/plb_top.limits.toml", "signoff/plb_top.bumps.toml"]
 design = "designs/plb_top.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/plb_top/1_synth.v"
-odb = "build/plb_top/6_final.odb"
+odb = "build/plb_top/$stage.odb"
 gds = "build/plb_top/6_final.gds"
 
 [[macro]]
@@ -47,3 +50,36 @@ reason = "scan chains are stitched after placement; the RTL declares the buses a
 what = "latch"
 names = ["scan_lockup_27"]
 reason = "DLLx1 lockup latch between the clk chain and the cfg_clk flops that end it, both clocked by one tester clock in shift mode"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset asserts asynchronously and is released through the two-stage plb_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives each reset directly and holds it through shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xreq_reg"]
+reason = "register-port request, from the cfg_clk state machine into the two-stage u_xreq_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xack_reg"]
+reason = "register-port acknowledge, from clk into the two-stage u_xack_sync on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.we_q_reg", "u_regs.addr_q[*]_reg", "u_regs.wdata_q[*]_reg"]
+reason = "write enable, address and data are held from before xreq rises until the synchronized request has been used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold[*]_reg"]
+reason = "read data is held from before xack rises until the cfg_clk side has loaded cfg_rdata on the synchronized acknowledge"

@@ -35,10 +35,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # pins face the spine. u_sweep0 and u_sweep2 are the south ones.
 set north_y [expr {$core_uy - $partition_height}]
 set east_x [expr {$core_lx + [snap_down [expr {$core_width - $partition_width}] $site_width]}]
-place_on_tracks [find_macro u_sweep0] $core_lx $core_ly R0 up up
-place_on_tracks [find_macro u_sweep1] $core_lx $north_y R0 up down
-place_on_tracks [find_macro u_sweep2] $east_x $core_ly MY down up
-place_on_tracks [find_macro u_sweep3] $east_x $north_y MY down down
+# A partition's pins are reached along M4 from the spine, so only their
+# height is put on the tracks. Its edge stays on the core's, since a sliver
+# beside it is too narrow for the M6 straps.
+foreach name {u_sweep0 u_sweep1 u_sweep2 u_sweep3} x [list $core_lx $core_lx $east_x $east_x] \
+        y [list $core_ly $north_y $core_ly $north_y] orientation {R0 R0 MY MY} round {up down up down} {
+    set inst [find_macro $name]
+    lassign [track_origin [$inst getMaster] $orientation $x $y down $round] snapped_x y
+    place_fixed $inst $x $y $orientation
+}
 
 # The gap between the two partitions of a column carries wires only. Its
 # rows hold tap cells, so the keep-out is a partial one at 1%, which guides

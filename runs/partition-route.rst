@@ -1,0 +1,106 @@
+Partition detailed route and ECO
+================================
+
+Run route-1 took plb_sweep from its global route through detailed routing,
+an ECO, the final database, GDS and views (``make plb_sweep-views``,
+8 threads, commit 5e05def for the flow). The first attempt did not
+converge, and the first ECO crashed. Both are described below with the
+changes that followed.
+
+Pins off the tracks
+-------------------
+
+The first detailed route stalled after its tenth iteration::
+
+    [INFO DRT-0199]   Number of violations = 682.
+    [INFO DRT-0199]   Number of violations = 678.
+    [INFO DRT-0199]   Number of violations = 674.
+
+A second run stopped after one iteration wrote its markers. Of 1,712, 796
+lay at x = 15 to 20 um and 112 at x = 55 to 60 um, the pin edges of the list
+buffer and of the two window halves. Most were ``Rect Only`` on M4, shorts
+on M4, V4 and M5, and end-of-line spacing on M4. The fakeram pins are
+24 nm squares on a 0.288 um pitch whose centres fall on the M4 tracks only
+when the macro's origin is a multiple of 0.048 um. The floorplan had placed
+the macros on the row and site grid, which put the pins a quarter to half a
+track off in y and, for the mirrored list buffer, off the M5 tracks in x, so
+every pin needed a jog.
+
+The floorplan now places each macro so that its first signal pin lies on
+an M4 track and on the M5 track above it (``place_on_tracks`` in
+``flow/common.tcl``), and the floorplan check holds every macro to it. The
+route then converged in 20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - pins off the tracks
+     - pins on the tracks
+   * - 0
+     - 7,727
+     - 6,859
+   * - 1
+     - 1,711
+     - 689
+   * - last
+     - 674 (stopped at the 10th)
+     - 1
+
+The marker left is where the two window halves abut. The upper half's
+first pin sits 0.06 um above its lower edge, and the router cannot space
+its wire from the lower half's edge. The next floorplan leaves one pin
+pitch between the halves.
+
+ECO
+---
+
+After extraction the routed partition had two hold misses at the list
+buffer's write data (-5.5 ps at FF) and four slew misses on scan inputs
+(up to 353 ps against 320). The ECO stage repairs them on the extracted
+routed design and routes again.
+
+Routing only the nets whose pins had changed failed. The router found
+wires that no longer met their pins after it had moved neighbours, and
+crashed::
+
+    Error: checkConnectivity break, net scan_in[11]
+    Segmentation fault
+
+The stage now makes the guides again, repairs with the other cells locked,
+and routes every signal net again on those guides (20 minutes). It inserted
+36 hold buffers and 37 slew buffers on 19 nets, and ended with the same one
+marker.
+
+Result
+------
+
+From ``signoff run signoff/plb_sweep.toml`` on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS
+     - +17.7 ps
+   * - hold slack, func, FF
+     - +9.2 ps
+   * - port-register skew, SS
+     - 11.4 ps (limit 46.9)
+   * - clock latency, SS
+     - 209 ps
+   * - placed cells
+     - 26,432, utilization 58.6% with macros
+   * - router markers
+     - 1
+   * - static drop, VDD and VSS
+     - 0.80% and 0.33% (limit 0.5%)
+   * - power, workload at TT
+     - 28.8 mW
+
+The drop on VDD is worst at the clock buffers beside the window halves'
+pin edge. The rows stop at the halo there, and the nearest M5 strap can be
+5.4 um away. Halving the M5 strap pitch is the next change. The GDS of
+this first sign-off run was older than the database, so its drc and lvs
+results were discarded and the run was repeated with a fresh stream.

@@ -47,7 +47,8 @@ placement parasitics and ideal clocks (runs/index.rst).
 ## Using the repository
 
 Tools the project needs: `signoff` (the project's sign-off command), OpenROAD
-with OpenSTA, Yosys with read_slang, Verilator, Python 3 and make, with the
+with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with
+its Python module, Tcl with tcllib's json package, Python 3 and make, with the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 - `make ci` is the test command, which `.ci/run` calls. It runs
@@ -55,10 +56,20 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   partition's flow through global placement with the floorplan and scan
   check (`make ci-flow`), and `signoff run --early` on the placed partition
   and the synthesized top.
-- `make plb_sweep-place` and `make plb_top-place` run a level through global
-  placement (synthesis, floorplan, power grid, pins, placement), one database
+- `make plb_sweep-gds` and `make plb_top-gds` run a level from synthesis to
+  GDS: floorplan, power grid, pins, placement with scan stitching, clock tree,
+  global route, detailed route, ECO, final database and stream, one database
   per stage under `build/LEVEL/`. A stage runs again when the content of its
   inputs changes. `THREADS` sets the thread count (4 by default).
+  `make plb_sweep-views` writes the partition's LEF and its Liberty at SS, TT
+  and FF, each corner in a session of its own, which the top reads.
+- `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
+  partition and then the top, and then the project's own checks: scan shift
+  through every chain of both levels (`scan-sim-plb_sweep`,
+  `scan-sim-plb_top`), the top's four-state run after reset
+  (`xcheck-plb_top`), the targets that the command does not measure
+  (`targets`) and flat timing across both levels (`flat-timing`), each with
+  its bad-input test. It takes hours and runs outside CI.
 - `python3 model/plb_model.py selftest` checks the reference model, and
   `python3 model/plb_model.py cases --out tests/cases` writes the bench's
   fixed cases.
@@ -71,12 +82,13 @@ committed.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, its package, and the SRAM models with stuck-bit injection |
+| tb/ | top-level testbench, its package, the SRAM models with stuck-bit injection, and the gate-level benches of the own checks |
 | model/ | bit-exact reference model |
-| tests/cases/ | bench cases written by the model, and a bad input for the floorplan check |
+| tests/cases/ | bench cases written by the model, and the bad inputs of the own checks |
 | constraints/ | one SDC per level and mode |
 | flow/ | the Tcl flow, common part and one folder per level |
-| scripts/ | the floorplan and scan check |
+| mk/ | make rules of the own gate-level and target checks |
+| scripts/ | the floorplan and scan check, BIST and scan map, bump grid, own gate-level, target and flat-timing checks |
 | signoff/ | sign-off configurations and the specification's limits |
 | designs/ | the design description of each level |
 | doc/ | specification, interface, design review |
