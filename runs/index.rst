@@ -2,9 +2,12 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at SS with 5% OCV and 28 ps of
-setup uncertainty, from ``estimate_parasitics -placement`` with ideal clocks.
-Hold is at SS at this stage. Overflow and DRC count are given once a run
-reaches global and detailed routing.
+setup uncertainty. Up to placement it comes from ``estimate_parasitics
+-placement`` with ideal clocks and hold is at SS; from the clock tree on it
+is propagated and hold is at FF, and a routed run gives the sign-off
+command's figures on extracted parasitics. Overflow and DRC count are given
+once a run reaches global and detailed routing; the DRC column counts the
+router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +82,16 @@ reaches global and detailed routing.
      - not run
      - not run
      - 7,609 of its own
+   * - route-1
+     - plb_sweep
+     - 25d643e
+     - GDS, views, full sign-off
+     - +17.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 1
+     - 3,801 (58.6% with macros)
 
 Records:
 
@@ -90,3 +103,5 @@ Records:
   global route, and the narrower spine that cost the top 196 ps.
 - ``mutants-first.rst``: the first mutant check, which failed with no mutant
   on.
+- ``partition-route.rst``: the partition's detailed route, stalled by SRAM
+  pins off the routing tracks, its ECO, and its first full sign-off.
