@@ -47,11 +47,16 @@ foreach inst [$chip_block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $blackboxes} {
         foreach iterm [$inst getITerms] {
             if {[string match {scan_in\[*} [[$iterm getMTerm] getName]]} {
+                # Back through the buffers that repair put on the way
                 set net [$iterm getNet]
                 set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-                if {![llength $ports]} {
-                    set driver [[[$net getFirstOutput] getInst] findITerm A]
-                    set ports [lmap bterm [[$driver getNet] getBTerms] {$bterm getName}]
+                while {![llength $ports] && [$net getFirstOutput] ne "NULL"} {
+                    set driver [[$net getFirstOutput] getInst]
+                    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                        error "[$inst getName]/[[$iterm getMTerm] getName] is driven by [$driver getName], not a buffer"
+                    }
+                    set net [[$driver findITerm A] getNet]
+                    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
                 }
                 puts $file [format "%-12s %-13s %6s  %s" [join $ports] "" "" "[$inst getName]/[[$iterm getMTerm] getName]"]
             }
