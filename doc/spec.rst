@@ -628,26 +628,37 @@ top's few cfg_clk flops end one clk chain behind a DLLx1 lockup latch, since
 both clocks come from one 100 MHz tester clock in shift mode. Clock gates are
 ICGs in ``plb_clock_gate``, with their test enable on ``scan_en``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 13516e1. From there the scan widths (14 and 84
+bits) and both outlines below are fixed, and a change of function comes as
+an ECO on the frozen design's database, with its RTL change as a patch.
+
 Floorplan and budgets
 ---------------------
 
-The sizes below come from the first synthesis with scan flops in (commit
-2b9f2f9) and are set by the flow's scripts from the netlist, not typed in.
+The sizes below come from the synthesis at RTL freeze (commit 13516e1,
+with scan flops in) and are set by the flow's scripts from the netlist, not
+typed in. The outline of each level is fixed here.
 
 plb_sweep. Its cells take 3,594 um2 and its three macros 3 x 702 = 2,107 um2.
 At 56% starting utilization the core is (3,594 + 2,107) / 0.56 = 10,182 um2,
-which at 1.4:1 is 85.32 x 119.34 um (die 87.48 x 121.50 um). Its pins sit on
-the spine edge (east, before mirroring). A 10 um band along that edge holds
-the boundary registers and the loader, the two window halves stand behind it
-as one 84 um column with their pins toward the lanes, and the list buffer
-sits in the outer half beside the encoder.
+which at 1.4:1 is 85.32 x 119.34 um, with its lower-left corner at
+(1.08, 1.08) um in a die of 87.48 x 121.50 um. Its pins sit on the spine edge
+(east, before mirroring). A 10 um band along that edge holds the boundary
+registers and the loader, the two window halves stand behind it as one 84 um
+column with their pins toward the lanes, and the list buffer sits in the
+outer half beside the encoder. Every SRAM is placed with its pins on the M4
+tracks and the M5 tracks above them.
 
-plb_top. The spine holds 5,411 um2 of cells and 11,766 um2 of macros. At 63%
-it is 108.6 um wide; at 100 um the merger's cells spilled into the gaps
-between partitions. The two partitions of a column are 8.1 um apart and each
+plb_top. The spine holds 5,681 um2 of cells and 11,766 um2 of macros. At 63%
+it is 110.3 um wide; at 100 um the merger's cells spilled into the gaps
+between partitions. The two partitions of a column are 8.05 um apart and each
 column is 4 um from the spine, so the channels are within the 10 um limit.
-The core is 291.6 x 251.1 um. The plan's first estimate of 265 x 235 um
-assumed smaller partitions and a 100 um spine.
+The core is 293.33 x 251.10 um at (1.08, 1.08) um, and the die
+295.49 x 253.26 um. The plan's first estimate of 265 x 235 um assumed
+smaller partitions and a 100 um spine.
 
 Partition budgets. Every plb_sweep port is registered at its pin, so a path
 across the edge runs from a register on one side to a register on the other.

@@ -92,6 +92,16 @@ router's markers.
      - 0
      - 1
      - 3,801 (58.6% with macros)
+   * - top-1
+     - plb_top
+     - 13516e1 RTL, 25d643e flow
+     - global route (detailed route started)
+     - -28.4
+     - -177
+     - -18.3 (FF)
+     - 0, then overflow after repair
+     - not run
+     - 6,889 of its own, with 5,429 hold buffers
 
 Records:
 
@@ -105,3 +115,5 @@ Records:
   on.
 - ``partition-route.rst``: the partition's detailed route, stalled by SRAM
   pins off the routing tracks, its ECO, and its first full sign-off.
+- ``top-route.rst``: the top's placement, clock tree and global route
+  after the merger's rework.

@@ -1,0 +1,70 @@
+Top placement, clock tree and global route
+==========================================
+
+Run top-1 took plb_top from the frozen RTL (commit 13516e1) through global
+route against the routed partition's views (run route-1), with
+``make plb_top-route`` at 10 threads.
+
+Placement
+---------
+
+The merger's one-hot next-beat selection took the placed top from -121.3 ps
+(trial-4) to -71.7 ps, TNS -845 ps. The worst paths now end at the sorted
+store's walk registers of partition 3, after the bank grants of all eight
+banks. The scan outputs no longer appear, since every top ``scan_out`` bit
+is ANDed with ``test_mode`` and so is constant in func and mbist mode.
+
+The first power grid stopped with PDN-0179 (a channel of 0.03 um between
+the core edge and u_sweep0, too narrow for the M6 straps). The partitions
+had been moved right to put their pins on the M5 tracks too. Only their
+height is now put on the tracks, since the top reaches their pins along M4.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - register clock arrival, SS
+     - 269 to 664 ps
+   * - partitions' clk pins
+     - 286 ps, plus 166 to 208 ps inside (their views)
+   * - cfg_clk arrival
+     - 48 to 101 ps
+   * - hold buffers inserted
+     - 4,848
+   * - slack after repair, SS / FF
+     - -18.9 ps / -5.6 ps
+
+The register tree is far deeper than the partition's (209 ps). The tree
+builder balanced the registers behind the store's and the merger's entry
+clock gates against the partitions' insertion delay, and the spread that
+is left cost 4,848 hold buffers. A tree of our own for the spine, with the
+gated branches listed and the partitions on an early tap, is the next
+change.
+
+Global route
+------------
+
+The first global route had no overflow (M3 at 44%, the most used layer).
+After its repair (50 buffers for slew, 115 resizes for setup, 581 hold
+buffers) the incremental route ended with overflow at the SRAM pin edges::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage now lets the incremental route end with overflow and leaves it to
+the detailed router. Slack at global route is -28.4 ps (TNS -177 ps) for
+setup and -18.3 ps (TNS -292 ps) for hold. The setup misses are a store
+entry's clock-gate enable and the partitions' scan inputs, which func mode
+times from the south pins through the partitions' views. The detailed
+route started from this database; its first two iterations left 25,834 and
+6,563 markers.
+
+Not run
+-------
+
+Detailed route to the end, the ECO, GDS, the top's sign-off run and flat
+timing did not finish in this run.

@@ -9,40 +9,48 @@ packed pair lists on a 128-bit list stream. It is built in ASAP7 at
 1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
 partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
-![plb_top after global placement](runs/plb_top_place.png)
+![plb_sweep after detailed routing, cells and clock nets](runs/plb_sweep_final.png)
 
-The design is **not signed off**. Both levels are synthesized, scan-inserted
-and placed at full size on their designed floorplans, and the partition is
-clock-tree built and globally routed. Detailed routing, GDS, the top's clock
-tree and the full sign-off run are the next stage of work.
+The design is **not signed off**. The RTL is frozen (commit 13516e1). The
+partition `plb_sweep` is routed to GDS and its full `signoff run` is open on
+two items, both in `signoff/pending`. The top `plb_top` is placed, its clock
+tree is built and it is globally routed; its detailed route, GDS and full
+sign-off run are the next work (runs/top-route.rst).
 
 ## Targets and results
 
-Figures from the bench come from `signoff run --only bench` at the commit
-given; placement figures are at SS with 5% OCV and 28 ps uncertainty, with
-placement parasitics and ideal clocks (runs/index.rst).
+Bench figures come from `signoff run --only bench` on the frozen RTL. The
+partition's figures come from its full `signoff run` (run route-1, commit
+25d643e, recorded in runs/signoff.csv), at SS for setup and FF for hold with
+5% OCV and extracted parasitics. The top's come from its flow logs with
+estimated parasitics (runs/index.rst).
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,430 | bench test=workload, c37600d | met |
-| same, in cell order | reported | 8,433 | bench test=ordered, c37600d | figure |
-| same, counts spread by one | reported | 9,489 | bench test=spread, c37600d | figure, over 9,000 |
-| window-load round trip | 8 cycles at most | 5 | bench test=workload, 5823f90 | met |
-| MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist, 5823f90 | met |
-| MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, 5823f90 (RTL only) | met in RTL |
+| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,430 | bench test=workload | met |
+| same, in cell order | reported | 8,433 | bench test=ordered | figure |
+| same, counts spread by one | reported | 9,489 | bench test=spread | figure, over 9,000 |
+| window-load round trip | 8 cycles at most | 5 | bench test=workload | met |
+| MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
+| MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, on RTL and in the partition's gatesim | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep setup and hold | 0 ps | +11.1 ps at SS, +10.0 ps hold at FF, after clock tree and global route | trial-3, 2b9f2f9 | met at global route |
-| plb_top setup at placement | 0 ps | -121.3 ps with scan (-35.8 ps before scan) | trial-4, c37600d (trial-2, 44be2a0) | open |
-| plb_sweep size | 26,000 cells planned | 25,065 | trial synthesis | met |
-| plb_top own size | 16,000 planned, 32,000 locked | 36,002 | trial synthesis | within the locked 1.5 x 32,000 |
-| partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | trial-3, 2b9f2f9 | met |
-| starting utilization | 56% | 56.0% with scan flops | trial-3, 2b9f2f9 | met |
-| line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff --only coverage, c37600d and 44be2a0 | met |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 19, partition 29 and 17 | signoff --only mutants, c37600d and 44be2a0 | met |
-| channels between partitions | 10 um at most | 8.1 um in a column, 4.0 um to the spine | trial-3 floorplan, 2b9f2f9 | met |
-| SLVT share per level | 32% at most | 10.1% plb_sweep, 3.8% top own cells | placed databases of trial-1 and trial-2, 44be2a0, counted in OpenROAD by master name; the project's own check is not written yet | met at placement |
-| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 27 of 289 to 290 at the top | trial-3, 2b9f2f9 | met in the database; shift simulation not run |
-| hold at FF, flat timing, IR drop, DRC, LVS | per the specification | not run | | open |
+| plb_sweep setup and hold, all modes | 0 ps | +17.7 ps at SS, +9.2 ps at FF | route-1, signoff | met |
+| plb_sweep port-register skew | 46.9 ps | 11.4 ps | route-1, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.80%, VSS 0.33% | route-1, signoff | open |
+| plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, 1 router marker | route-1, signoff | open |
+| plb_top setup and hold | 0 ps | -28.4 ps and -18.3 ps at global route | top-1, flow log | open |
+| plb_sweep size | 26,000 cells planned | 25,062 synthesized, 26,432 placed with hold repair | route-1 | met |
+| plb_top own size | 16,000 planned, 32,000 locked | 36,002 synthesized | synthesis | within the locked 1.5 x 32,000 |
+| partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | route-1 | met |
+| starting utilization | 56% | 56.0% with scan flops | route-1 | met |
+| line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff coverage | met |
+| mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | signoff mutants | met |
+| channels between partitions | 10 um at most | 8.05 um in a column, 4.0 um to the spine | top-1 floorplan check | met |
+| SLVT share per level | 32% at most | 9.9% plb_sweep (routed), 5.3% top (placed) | `make targets`, floorplan check | met |
+| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
+| scan shift through every chain | all chains | 14 of 14 in the routed partition; 84 of 84 at the top (placed top, routed partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| no control output unknown after reset | all 5 | 0 of 5 unknown (placed top, routed partitions) | `make xcheck-plb_top` | met |
+| flat timing, top sign-off, IR split | per the specification | not run | | open |
 
 ## Using the repository
 
@@ -96,24 +104,27 @@ committed.
 
 ## Open items
 
-- The partition stops at global route and the top at global placement.
-  Detailed routing, GDS, views from the routed partition, the top's clock
-  tree, flat timing, scan shift simulation, the four-state run and the full
-  sign-off run in every mode are not done, so no full `signoff run` has been
-  made and signoff/pending is not written yet.
-- The partition's clock skew is 162 ps, because the tree builder keeps the
-  clock gates on a tree of their own; the port-register skew limit is not
-  checked yet.
-- plb_top misses setup at placement by 121.3 ps (TNS -2,191 ps) with scan
-  in. The merger's FIFO beat selection into its next-beat register is still
-  about 15 cells deep across the spine, and the scan outputs, timed in func
-  mode, come from chain ends far from their south-edge pins
-  (runs/scan-cts-grt.rst). One-hot registered row selects in the merger and
-  a chain order that ends near the pins are the next changes.
-- The top's own logic is 2.25 times its estimate, mostly the merger's input
-  buffers (runs/trial-synthesis.rst). With scan the spine is 108.6 um wide
-  and the top's core 291.6 x 251.1 um, against the plan's estimate of
-  265 x 235 um for the die (doc/spec.rst, Floorplan and budgets).
+Sign-off is open. `signoff/pending` lists every item of the last full run
+that failed, with its figure and cause.
+
+- plb_sweep: static VDD drop 0.80% against the partition's 0.5% share, worst
+  beside the window halves' pin edge, and one M4 spacing marker where the two
+  window halves abut (runs/partition-route.rst). The next floorplan halves
+  the M5 strap pitch and leaves one pin pitch between the halves.
+- plb_top is through global route, not detailed route, GDS or sign-off.
+  After its clock tree the register clock arrives 269 to 664 ps after the
+  clk pin, against 286 ps at the partitions' clk pins and about 208 ps inside
+  them. The tree builder's balancing of the clock-gated merger and store
+  entries and of the partitions' insertion delay needs a tree of our own.
+  4,848 hold buffers went in at the clock tree. At global route setup misses
+  by 28.4 ps (the store's entry gates, and the partitions' scan inputs timed
+  in func mode from the south pins) and hold by 18.3 ps.
+- The own checks that read the top's final database or both levels' sign-off
+  runs (channel widths on the routed top, final utilization, IR split, flat
+  timing) have run only on their bad inputs.
+- The top's floorplan check fails its spine width (110.3 um against the
+  plan's 100 um) and the die that follows from it, because the top's own
+  logic is 2.25 times its estimate (doc/spec.rst, Floorplan and budgets).
 - A pass whose cell counts spread by one around four takes 9,489 cycles, over
   the 9,000 of the four-per-cell goal, as the design review expected (DR-2).
 - Mutant survivors that change nothing at a port or register, each checked by
@@ -124,6 +135,10 @@ committed.
   start (it is zero at every pass end), a row-job count bit that the loader's
   path never sets, and the loader's request cap, which its request spacing
   never reaches.
+- The bench compares lists as a set, since their order is free, so a change
+  of the merger's round-robin order passes it. The merger's one-hot rework
+  was compared cycle by cycle against the earlier merger outside the
+  repository; no bench check holds the order.
 - The bench's random distributions draw a cell index inside an increment,
   which Verilator evaluates twice, so those passes are not the distributions
   the code reads as; the checks work from the beats actually taken.
