@@ -59,8 +59,9 @@ are named by their plusargs (``test=NAME``).
      - high
      - The cfg_clk flops end one clk chain behind a DLLx1 lockup latch;
        chain counts are flops / 300.
-     - Scan shift simulation and the chain check (first full pass; not run
-       in the trial netlist)
+     - Scan shift simulation through every chain (make scan-sim-plb_sweep,
+       scan-sim-plb_top: 14 and 84 chains shift), the floorplan check's
+       chain count and balance in CI
    * - DR-7
      - A reset that falls just after an edge leaves pos_ready high for one
        more edge, and a beat is counted by the source and dropped.
@@ -88,7 +89,8 @@ are named by their plusargs (``test=NAME``).
      - medium
      - The limit is shared 0.5% partition, 2.5% top; bumps at 50 um or less
        per rail, as pad-shaped sources.
-     - signoff ir at both levels (first full pass)
+     - signoff ir at both levels: the partition reads 0.80% on VDD, open;
+       the top's run is not made yet
    * - DR-11
      - Three 16.72 x 42 um macros do not fit in the spine-side half of the
        partition with the port band.
@@ -101,8 +103,9 @@ are named by their plusargs (``test=NAME``).
        missing from the size table.
      - low
      - Hold cells are counted in placed cells and utilization.
-     - Placed-cell and utilization report after hold repair (first full
-       pass)
+     - signoff placement figures after hold repair: the partition places
+       26,432 cells at 58.6% with its macros; the top's routed count is not
+       made yet (5,429 hold buffers at its clock tree and global route)
    * - DR-13
      - The epoch bit cannot stand in for clearing after a reset: a pass
        after a reset can reuse the epoch of fields left by an earlier pass
@@ -146,4 +149,6 @@ are named by their plusargs (``test=NAME``).
      - The rule now requires scan_en low and both resets held for their
        minimum lengths after the last mode-pin change, with both clocks
        running.
-     - test=mode (shift with random scan input, then func)
+     - test=mode (shift with random scan input, then func); the scanned
+       netlists run the bench in signoff gatesim, the partition's from
+       three random starts and all ones
