@@ -39,7 +39,31 @@ foreach iterm $macro_clock_pins {
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# The leaf net whose driver is nearest to each SRAM's clock pin
+# A leaf for an SRAM must carry the clock itself: reached from the clk port
+# through buffers and an even number of inverters, with no clock gate on the
+# way. A gated leaf would stop the SRAM's clock with its registers' enable.
+proc free_leaf {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$inversions % 2 == 0}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match INV* [$master getName]]} {
+            incr inversions
+        } elseif {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The free leaf net whose driver is nearest to each SRAM's clock pin
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best {}
@@ -57,7 +81,7 @@ foreach iterm $macro_clock_pins {
                 break
             }
         }
-        if {!$leaf} {
+        if {!$leaf || ![free_leaf $net]} {
             continue
         }
         lassign [$output getAvgXY] found bx by
@@ -66,6 +90,9 @@ foreach iterm $macro_clock_pins {
             set best $net
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no free clock leaf for [[$iterm getInst] getName]"
     }
     $iterm connect $best
     puts [format "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on %s, %.1f um from its driver" \

@@ -60,8 +60,31 @@ the detailed router. Slack at global route is -28.4 ps (TNS -177 ps) for
 setup and -18.3 ps (TNS -292 ps) for hold. The setup misses are a store
 entry's clock-gate enable and the partitions' scan inputs, which func mode
 times from the south pins through the partitions' views. The detailed
-route started from this database; its first two iterations left 25,834 and
-6,563 markers.
+route started from this database; its first three iterations left 25,834,
+6,563 and 5,473 markers.
+
+SRAM clocks on gated leaves
+---------------------------
+
+A partial sign-off of the globally routed top
+(``--only structure,equiv,macros,grid,placement -D stage=5_1_grt``) failed
+equivalence on five SRAM clock pins::
+
+    fail macros: 5 of 2322 macro inputs differ from the synthesised netlist:
+    u_bank7.u_ram/clk, u_bank3.u_ram/clk, u_bank2.u_ram/clk, ...
+
+The clock stage hangs each SRAM's clock pin on the nearest leaf of the
+register tree, and five banks had landed on leaves behind the store's entry
+clock gates, so their clocks would stop with those registers' enables. The
+partition's three SRAMs had landed on free leaves, and its equivalence
+passed. The stage now takes only leaves that reach the clk port through
+buffers and an even number of inverters, and stops if an SRAM has none.
+Run top-1's detailed route was stopped there, and top-2 repeats the clock
+tree and global route with the fix.
+
+The same run found the register port's two low address bits unread. The
+interface ignores them, since the port addresses 32-bit registers by byte,
+and they are now listed under ``[[allow]]``.
 
 Not run
 -------

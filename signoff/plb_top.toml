@@ -47,6 +47,11 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the buses and ties the outputs low"
 
 [[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port's address is a byte address of 32-bit registers, so its two low bits are ignored, as the interface specification states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_27"]
 reason = "DLLx1 lockup latch between the clk chain and the cfg_clk flops that end it, both clocked by one tester clock in shift mode"
