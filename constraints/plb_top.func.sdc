@@ -47,6 +47,14 @@ set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 2250 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
+# SCAN INPUTS
+# With scan_en held low every scan flop loads its functional input, so no
+# scan_in bit reaches a register in this mode. The equivalence of the final
+# netlist with the RTL, which reads no scan_in bit, proves it at both levels.
+# The paths into the partitions remain only because their timing views keep
+# the scan arcs for shift mode.
+set_false_path -from [get_ports scan_in*]
+
 # RESETS
 # rst_n asserts at any time and is released through the clk synchronizer, so
 # it has no input delay. Its paths keep a bound of one clk period, which the

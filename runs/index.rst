@@ -95,13 +95,23 @@ router's markers.
    * - top-1
      - plb_top
      - 13516e1 RTL, 25d643e flow
-     - global route (detailed route started)
+     - global route (detailed route stopped at iteration 3)
      - -28.4
      - -177
      - -18.3 (FF)
      - 0, then overflow after repair
      - not run
      - 6,889 of its own, with 5,429 hold buffers
+   * - top-2
+     - plb_top
+     - 5339dfe
+     - global route
+     - -57.4 (-37.7 with scan_in false in func)
+     - -860 (-632)
+     - -1.4 (FF)
+     - 0, then overflow after repair
+     - not run
+     - about 6,900 of its own
 
 Records:
 

@@ -86,8 +86,23 @@ The same run found the register port's two low address bits unread. The
 interface ignores them, since the port addresses 32-bit registers by byte,
 and they are now listed under ``[[allow]]``.
 
+Run top-2
+---------
+
+Top-2 repeats the clock tree and global route with the fix. The tree is as
+before (-18.9 ps setup and -5.6 ps hold after its repair), and equivalence,
+structure, macros, grid and placement now pass on the globally routed
+database. At global route setup misses by 57.4 ps (TNS -860 ps) and hold by
+1.4 ps. The worst paths run from the south scan_in pins into u_sweep3's scan
+inputs, which func mode times through the partition's view. With scan_en
+held low no scan_in bit reaches a register, which the equivalence with the
+RTL proves, so the func and mbist constraints now declare paths from
+scan_in false. Timed that way in the same database, setup misses by 37.7 ps
+(TNS -632 ps), at the merger's next-beat clock-gate enable and the pass
+cycle counter. Top-2 ran before that constraint; the next run includes it.
+
 Not run
 -------
 
-Detailed route to the end, the ECO, GDS, the top's sign-off run and flat
-timing did not finish in this run.
+Detailed route, the ECO, GDS, the top's sign-off run and flat timing were
+not run for top-2.

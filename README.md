@@ -38,7 +38,7 @@ estimated parasitics (runs/index.rst).
 | plb_sweep port-register skew | 46.9 ps | 11.4 ps | route-1, signoff | met |
 | plb_sweep static drop | 0.5% a rail | VDD 0.80%, VSS 0.33% | route-1, signoff | open |
 | plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, 1 router marker | route-1, signoff | open |
-| plb_top setup and hold | 0 ps | -28.4 ps and -18.3 ps at global route | top-1, flow log | open |
+| plb_top setup and hold | 0 ps | -37.7 ps (scan_in false in func) and -1.4 ps at global route | top-2, flow log | open |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized, 26,432 placed with hold repair | route-1 | met |
 | plb_top own size | 16,000 planned, 32,000 locked | 36,002 synthesized | synthesis | within the locked 1.5 x 32,000 |
 | partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | route-1 | met |
@@ -117,8 +117,9 @@ that failed, with its figure and cause.
   them. The tree builder's balancing of the clock-gated merger and store
   entries and of the partitions' insertion delay needs a tree of our own.
   4,848 hold buffers went in at the clock tree. At global route setup misses
-  by 28.4 ps (the store's entry gates, and the partitions' scan inputs timed
-  in func mode from the south pins) and hold by 18.3 ps.
+  by 37.7 ps (the merger's next-beat clock-gate enable and the pass cycle
+  counter) and hold by 1.4 ps. Paths from scan_in are false in func and mbist
+  mode since this run, which has not been repeated with that constraint.
 - The own checks that read the top's final database or both levels' sign-off
   runs (channel widths on the routed top, final utilization, IR split, flat
   timing) have run only on their bad inputs.
