@@ -7,7 +7,7 @@ YOSYS = yosys
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow test-check-floorplan plb_sweep-views bumps signoff
+.PHONY: FORCE ci-flow test-check-floorplan bumps signoff
 
 # A stage is redone when the hash of its inputs changes, not their dates.
 # Each stamp holds the hashes of the stage's scripts and of the previous
@@ -183,23 +183,50 @@ plb_top_GDS = build/plb_sweep/6_final.gds
 $(eval $(call level_rules,plb_sweep))
 $(eval $(call level_rules,plb_top))
 
-plb_sweep-views: $(plb_top_VIEWS)
+# VIEWS
+# Each level's physical view and its timing views, from its routed database,
+# one corner a session.
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib)
 
-build/plb_sweep/stamps/views: build/plb_sweep/6_final.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/views.tcl constraints/plb_sweep.func.sdc)
+build/$(1)/stamps/views: build/$(1)/6_final.odb FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) flow/views.tcl constraints/$(1).func.sdc)
 
-build/plb_sweep/views/plb_sweep.lef: build/plb_sweep/stamps/views
-	@mkdir -p $(@D) build/plb_sweep/logs
-	@echo "plb_sweep: views"
-	@BLOCK=plb_sweep BUILD=build/plb_sweep VIEW=lef $(OPENROAD) flow/views.tcl \
-	    > build/plb_sweep/logs/views.lef.log 2>&1 || { tail -40 build/plb_sweep/logs/views.lef.log; exit 1; }
+build/$(1)/views/$(1).lef: build/$(1)/stamps/views
+	@mkdir -p $$(@D) build/$(1)/logs
+	@echo "$(1): views"
+	@BLOCK=$(1) BUILD=build/$(1) VIEW=lef $$(OPENROAD) flow/views.tcl \
+	    > build/$(1)/logs/views.lef.log 2>&1 || { tail -40 build/$(1)/logs/views.lef.log; exit 1; }
 
-build/plb_sweep/views/plb_sweep_%.lib: build/plb_sweep/stamps/views
-	@mkdir -p $(@D) build/plb_sweep/logs
-	@echo "plb_sweep: $* view"
-	@BLOCK=plb_sweep BUILD=build/plb_sweep VIEW=$* TIMING_VIEW=1 $(OPENROAD) flow/views.tcl \
-	    > build/plb_sweep/logs/views.$*.log 2>&1 || { tail -40 build/plb_sweep/logs/views.$*.log; exit 1; }
-	@! grep -E '\[WARNING STA-[0-9]+\].* not found' build/plb_sweep/logs/views.$*.log
+build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/views
+	@mkdir -p $$(@D) build/$(1)/logs
+	@echo "$(1): $$* view"
+	@BLOCK=$(1) BUILD=build/$(1) VIEW=$$* TIMING_VIEW=1 $$(OPENROAD) flow/views.tcl \
+	    > build/$(1)/logs/views.$$*.log 2>&1 || { tail -40 build/$(1)/logs/views.$$*.log; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\].* not found' build/$(1)/logs/views.$$*.log
+endef
+
+$(eval $(call view_rules,plb_sweep))
+$(eval $(call view_rules,plb_top))
+
+# HAND-OFF
+# What chip integration takes of each level, gathered in build/handoff: GDS,
+# LEF, Liberty at each corner, the final netlist, SPEF and the SDC of each
+# mode, with the BIST and scan map.
+HANDOFF_LEVELS = plb_sweep plb_top
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-gds $(level)-views $(level)-map)
+	@for level in $(HANDOFF_LEVELS); do \
+	    dir=build/handoff/$$level; rm -rf $$dir; mkdir -p $$dir; \
+	    cp build/$$level/6_final.gds $$dir/$$level.gds; \
+	    cp build/$$level/6_final.v $$dir/$$level.v; \
+	    cp build/$$level/6_final.spef $$dir/$$level.spef; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$dir/; \
+	    cp constraints/$$level.*.sdc build/$$level/bist_scan_map.txt $$dir/; \
+	    (cd $$dir && sha256sum * > SHA256SUMS); \
+	    echo "$$dir: $$(ls $$dir | wc -l) files"; \
+	done
 
 # CHECKS
 # The check must fail on each deliberately wrong setting, on the item that
@@ -237,7 +264,7 @@ bumps: build/plb_top/2_2_pdn.odb scripts/bump_sources.tcl
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command at each level,
-# then the project's own checks. Every part runs, and any failure fails it.
+# the hand-off views, then the project's own checks. Every part runs, and any failure fails it.
 SIGNOFF_OWN = scan-sim-plb_sweep scan-sim-plb_top xcheck-plb_top targets flat-timing \
     test-scan-sim test-xcheck test-targets test-flat-timing
 
@@ -247,5 +274,6 @@ signoff:
 	    signoff run signoff/plb_sweep.toml -j $(THREADS) || status=1; \
 	    $(MAKE) THREADS=$(THREADS) plb_top-gds plb_top-map bumps || status=1; \
 	    signoff run signoff/plb_top.toml -j $(THREADS) || status=1; \
+	    $(MAKE) THREADS=$(THREADS) handoff || status=1; \
 	    for check in $(SIGNOFF_OWN); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
 	    exit $$status

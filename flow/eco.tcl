@@ -21,10 +21,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # A routed design with nothing to repair is kept as it is.
+set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "before the ECO: hold slack %.2f ps, %d slew and load violations" $hold_slack $drv_count]
-if {$hold_slack >= 0 && $drv_count == 0} {
+puts [format "before the ECO: setup slack %.2f ps, hold slack %.2f ps, %d slew and load violations" \
+    $setup_slack $hold_slack $drv_count]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $drv_count == 0} {
     save_stage 5_3_eco
     exit
 }
@@ -43,10 +45,13 @@ foreach inst [$chip_block getInsts] {
 # routed design are made again first, from the same placement, and the
 # incremental route then replaces only those of the changed nets. Slew and
 # load get a margin, since new wires are timed on an estimate until the
-# final extraction.
+# final extraction. Setup is repaired too where the extracted wires miss it.
 global_route
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+if {$setup_slack < 0} {
+    repair_timing -setup -repair_tns 100
+}
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $sizing_dont_use

@@ -3,8 +3,8 @@ set view $::env(VIEW)
 file mkdir $build/views
 
 # PHYSICAL VIEW
-# The obstructions cover every layer that the partition uses, M1 to M6, so
-# the top routes over it on M7 only.
+# The obstructions cover every layer that the level uses (M1 to M6 in the
+# partition, so the top routes over it on M7 only).
 if {$view eq "lef"} {
     read_db $build/6_final.odb
     write_abstract_lef -bloat_occupied_layers $build/views/$block.lef

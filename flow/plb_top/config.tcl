@@ -1,7 +1,9 @@
 set top plb_top
 set corners {SS}                       ;# timing corners of the stages up to placement
 # The two resets are asynchronous inputs, bounded by set_max_delay alone.
-set unconstrained_waived {rst_n cfg_rst_n}
+# The partitions' scan inputs are reached only from the scan_in ports, whose
+# paths the func and mbist constraints declare false; shift mode times them.
+set unconstrained_waived {rst_n cfg_rst_n u_sweep*/scan_in*}
 
 # SYNTHESIS
 set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers
