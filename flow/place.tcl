@@ -29,7 +29,38 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-detailed_placement
+# Global placement can leave a cell over a macro, and one over the middle
+# of a partition is about 45 um from the nearest row (top-3: one flop of the
+# cell table's bound registers). Those cells are listed, and a level with
+# partitions lets the legalizer move a cell that far (legalize_displacement,
+# in sites and rows).
+set chip_block [ord::get_db_block]
+set dbu [$chip_block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$chip_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+foreach inst [$chip_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach macro $macro_boxes {
+        if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+            puts [format "over a macro before legalization: %s at (%.2f, %.2f)" [$inst getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+}
+if {[info exists legalize_displacement]} {
+    detailed_placement -max_displacement $legalize_displacement
+} else {
+    detailed_placement
+}
 check_placement -verbose
 
 # SUPPLIES

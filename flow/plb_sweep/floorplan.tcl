@@ -29,7 +29,9 @@ set window_x [expr {$core_lx + $window_x}]
 set window_y [snap_down [expr {($core_height / 2) - $macro_height}] $row_height]
 set window_y [expr {$core_ly + $window_y}]
 lassign [place_on_tracks $window0 $window_x $window_y R0 down down] window_x window_y
-place_on_tracks $window1 $window_x [expr {$window_y + $macro_height}] R0 down up
+# A gap of one pin pitch keeps the lower half's top edge clear of the upper
+# half's first pin, which the router could not space from it when they abut.
+place_on_tracks $window1 $window_x [expr {$window_y + $macro_height + 0.288}] R0 down up
 
 # LIST BUFFER
 # The list buffer sits in the outer half, in the north-west corner, mirrored

@@ -1,9 +1,11 @@
 set top plb_top
 set corners {SS}                       ;# timing corners of the stages up to placement
 # The two resets are asynchronous inputs, bounded by set_max_delay alone.
-# The partitions' scan inputs are reached only from the scan_in ports, whose
-# paths the func and mbist constraints declare false; shift mode times them.
-set unconstrained_waived {rst_n cfg_rst_n u_sweep*/scan_in*}
+# The partitions' scan inputs and the scan input of each top chain's first
+# flop are reached only from the scan_in ports, whose paths the func and
+# mbist constraints declare false; shift mode times them. Every other SI pin
+# is driven by the flop before it in its chain, so it is never unconstrained.
+set unconstrained_waived {rst_n cfg_rst_n u_sweep*/scan_in* */SI}
 
 # SYNTHESIS
 set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers
@@ -42,9 +44,11 @@ set clock_layers M4-M7
 set place_density 0.70
 set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
 set scan_out_gated 1                   ;# as the RTL gates the partitions' chains
+set legalize_displacement {1000 250}   ;# sites and rows: half a partition's width and height
 
 # CLOCK TREE AND REPAIR
 set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread
+set eco_keep_wires 1                   ;# the ECO reroutes only the nets that it changed
