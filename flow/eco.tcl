@@ -6,11 +6,6 @@ load_stage 5_2_route $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set_dont_use $sizing_dont_use
-# A level keeps its unchanged nets' wires through the ECO only if its
-# settings say so (see ROUTE below).
-if {![info exists eco_keep_wires]} {
-    set eco_keep_wires 0
-}
 
 # PARASITICS
 # The repairs below work on the routed wires' extracted parasitics, which
@@ -43,27 +38,6 @@ remove_fillers
 set cells_before [dict create]
 foreach inst [$chip_block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# The pins of each routed signal net, to find the nets that the repair
-# changed when the other wires are kept
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-if {$eco_keep_wires} {
-    foreach net [$chip_block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set pins_before [$net getName] [net_pins $net]
-        }
-    }
 }
 
 # REPAIR
@@ -99,42 +73,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# In the partition every signal wire is routed again on the repaired guides.
-# Keeping the unchanged nets' wires there once left the router with wires
-# that no longer met their pins after neighbours had moved (checkConnectivity
-# break, then a crash). At the top a full route takes hours, so there
-# (eco_keep_wires) only the nets whose pins changed, or whose cells were
-# added, resized or moved, lose their wires; the cells that keep theirs are
-# the locked ones, which legalization does not move.
+# Every signal wire is routed again on the repaired guides. Keeping the
+# unchanged nets' wires left the router with wires that no longer met their
+# pins after it had moved neighbours (checkConnectivity break, then a crash).
+# Kept with the unchanged cells locked, on the partition's route-2 database,
+# they drew new wires over the kept ones: 805,456 markers after the first
+# iteration, against 7,901 from a full reroute.
 global_route -end_incremental
-set rerouted 0
-set kept 0
 foreach net [$chip_block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set touched 1
-    if {$eco_keep_wires && [dict exists $pins_before [$net getName]]
-            && [dict get $pins_before [$net getName]] eq [net_pins $net]} {
-        set touched 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {![dict exists $cells_before $name] || [dict get $cells_before $name]
-                    ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {$touched} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    } else {
-        incr kept
     }
 }
-puts "ECO wiring: $rerouted nets lose their wires, $kept keep them"
 
 # FILL
 filler_placement $fill_cells

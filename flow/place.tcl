@@ -29,11 +29,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-# Global placement can leave a cell over a macro, and one over the middle
-# of a partition is about 45 um from the nearest row (top-3: one flop of the
-# cell table's bound registers). Those cells are listed, and a level with
-# partitions lets the legalizer move a cell that far (legalize_displacement,
-# in sites and rows).
+# Global placement can leave a cell over a macro, and the legalizer's default
+# reach of 500 sites and 100 rows (27 um) failed on one flop in top-3's first
+# placement. Cells over a macro are listed, and a level may widen the reach
+# (legalize_displacement, in um).
 set chip_block [ord::get_db_block]
 set dbu [$chip_block getDbUnitsPerMicron]
 set macro_boxes {}

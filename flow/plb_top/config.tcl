@@ -44,11 +44,10 @@ set clock_layers M4-M7
 set place_density 0.70
 set scan_band 5.4                      ;# height of a band of the chains' serpentine walk
 set scan_out_gated 1                   ;# as the RTL gates the partitions' chains
-set legalize_displacement {1000 250}   ;# sites and rows: half a partition's width and height
+set legalize_displacement {1000 250}   ;# um, no bound on this die: a cell may leave any macro
 
 # CLOCK TREE AND REPAIR
 set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread
-set eco_keep_wires 1                   ;# the ECO reroutes only the nets that it changed
