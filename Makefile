@@ -114,9 +114,15 @@ build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),eco)
 
-build/$(1)/stamps/final: build/$(1)/5_3_eco.odb FORCE
+# The final database comes from the ECO. LEVEL_FINAL_FROM=5_2_route writes
+# it from the detailed route instead, for a sign-off run that shows what the
+# ECO has to mend when there is no time for its full reroute.
+$(1)_FINAL_FROM ?= 5_3_eco
+
+build/$(1)/stamps/final: build/$(1)/$$($(1)_FINAL_FROM).odb FORCE
 	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/final.tcl)
 
+build/$(1)/6_final.odb: export FINAL_FROM = $$($(1)_FINAL_FROM)
 build/$(1)/6_final.odb: build/$(1)/stamps/final
 	$$(call openroad_stage,$(1),final)
 

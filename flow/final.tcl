@@ -1,7 +1,12 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 set corners {SS FF}
-load_stage 5_3_eco $corners
+# The ECO's database, or the one that FINAL_FROM names
+set from 5_3_eco
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+    set from $::env(FINAL_FROM)
+}
+load_stage $from $corners
 
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the
