@@ -113,6 +113,17 @@ router's markers.
      - not run
      - about 6,900 of its own
 
+   * - route-2
+     - plb_sweep
+     - a066c38
+     - GDS, views, full sign-off
+     - +8.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,813 (59% with macros)
+
 Records:
 
 - ``trial-synthesis.rst``: first synthesis of both levels, sizes and scan
@@ -124,6 +135,7 @@ Records:
 - ``mutants-first.rst``: the first mutant check, which failed with no mutant
   on.
 - ``partition-route.rst``: the partition's detailed route, stalled by SRAM
-  pins off the routing tracks, its ECO, and its first full sign-off.
+  pins off the routing tracks, its ECO, its first full sign-off (route-1),
+  and route-2 with the denser M5 straps and the parted window halves.
 - ``top-route.rst``: the top's placement, clock tree and global route
   after the merger's rework.

@@ -104,3 +104,70 @@ pin edge. The rows stop at the halo there, and the nearest M5 strap can be
 5.4 um away. Halving the M5 strap pitch is the next change. The GDS of
 this first sign-off run was older than the database, so its drc and lvs
 results were discarded and the run was repeated with a fresh stream.
+
+Run route-2
+-----------
+
+Route-2 repeats the partition from its floorplan with the two changes that
+route-1 called for (commit a066c38, ``make plb_sweep-gds plb_sweep-views``
+at 8 threads): the M5 straps stand 2.7 um apart instead of 5.4, and the
+upper window half sits one pin pitch (0.288 um) above the lower. The
+detailed route converged to no marker in 18 minutes::
+
+    [INFO DRT-0199]   Number of violations = 7895.
+    [INFO DRT-0199]   Number of violations = 869.
+    [INFO DRT-0199]   Number of violations = 587.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+
+After extraction the routed design met setup by 12.4 ps and hold by
+2.2 ps, with 46 slew and load misses. The ECO inserted 53 buffers on 31
+nets for slew, resized 9 cells and inserted 57 hold buffers, then routed
+every net again to no marker in 18 minutes.
+
+A trial of the ECO that kept the unchanged nets' wires, with the unchanged
+cells locked, ran on a copy of route-2's routed database. The router drew
+new wires over the kept ones and ended its first iteration with 805,456
+markers, so the ECO still routes every wire again.
+
+From ``signoff run signoff/plb_sweep.toml -j 4 --record`` on this
+database (SIGNOFF OPEN: 26 checks pass, electrical is open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - setup slack, SS
+     - +17.7 ps
+     - +8.3 ps
+   * - hold slack, FF
+     - +9.2 ps
+     - +8.8 ps
+   * - port-register skew, SS
+     - 11.4 ps
+     - 7.6 ps
+   * - clock latency, SS
+     - 209 ps
+     - 212 ps
+   * - router markers
+     - 1
+     - 0
+   * - static drop, VDD and VSS
+     - 0.80% and 0.33%
+     - 0.39% and 0.18% (limit 0.5%)
+   * - power, workload at TT
+     - 28.8 mW
+     - 28.8 mW
+   * - slew over 0.32 ns at SS
+     - 0 pins
+     - 7 pins, worst 0.358 ns
+
+The seven slew misses are at SS only (the same pins read 0.266 ns at TT).
+The ECO repaired slew on the wires of the first detailed route and then
+routed every net again, and these pins miss on the new wires. They stand in
+signoff/pending; the planned fix is a second repair round after the ECO's
+reroute. The first run of route-2's sign-off failed only because the two
+rows that route-1 had left in signoff/pending no longer failed; they were
+removed and the run repeated.

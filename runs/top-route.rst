@@ -106,3 +106,99 @@ Not run
 
 Detailed route, the ECO, GDS, the top's sign-off run and flat timing were
 not run for top-2.
+
+Run top-3
+---------
+
+Top-3 takes the top from its floorplan against the partition's route-2
+views, with the scan_in paths false in func and mbist mode (flow at commit
+0a4fb72, ``make plb_top-grt`` at 7 threads, then ``make plb_top-route`` at
+11 threads).
+
+Two stops came first. The func check found the partitions' 56 scan inputs
+unconstrained at the floorplan, and the 28 top chains' first SI pins after
+stitching, since only the false scan_in paths reach them; the top's
+settings now waive those pins by name (``unconstrained_waived``). Then
+legalization failed on one flop::
+
+    [INFO DPL-0035]  u_sort.u_celltab.bound\[253\]_reg
+    [ERROR DPL-0036] Detailed placement failed.
+
+with the legalizer's default reach of 500 sites and 100 rows. The stage
+now lists the cells that global placement leaves over a macro (487 in the
+next run, all over the spine's SRAMs) and the top lets the legalizer move a
+cell as far as it must (``legalize_displacement``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - notes
+   * - placement
+     - -32.1
+     - -390
+     - +12.0 (SS)
+     - 82% with macros
+   * - clock tree
+     - -10.6
+     - -10.8
+     - -2.8 (FF)
+     - 4,436 hold buffers; register clock 255 to 620 ps after the clk pin
+   * - global route
+     - -52.0
+     - -663
+     - -1.3 (FF)
+     - 61,162 um2, 83% with macros
+
+Every setup miss at global route ends at a clock-gate enable: the merger's
+next-beat gate (-52.0 ps) and the sorted store's entry gates (-41.3 ps).
+The tree builder puts the gates' clock pins on the macro tree with the
+partitions, and they take the clock 424 to 632 ps after the pin (top-2's
+tree), earlier than the registers that launch their enables. The worst
+hold endpoint before repair at the clock tree was a merger FIFO bit's scan
+input (-94.6 ps): the chains' serpentine walk links the bit-sliced FIFO
+entries, which sit on different clock-gate branches, one flop after the
+other.
+
+Branch-aware stitching (trial)
+------------------------------
+
+A trial in a separate build (``top4-trial``, 3 threads, placement and clock
+tree only) walked each clock-gate branch's flops together and took the
+branches in a serpentine walk over their centroids. It needed 1,233 hold
+buffers at the clock tree instead of 4,436 (2,014 endpoints missed hold
+before repair instead of 5,053), with setup at -13.9 ps and hold at +0.2 ps
+after the tree's repair. It enters the flow with the next top run.
+
+Gate-level simulation of the top
+--------------------------------
+
+A partial sign-off run on top-3's globally routed database
+(``--only rtl,gatesim -D stage=5_1_grt``) passed rtl and failed gatesim on
+every test:
+
+- Synthesized and globally routed netlists, from random starts seed2 and
+  seed3: an assertion in the partition's list encoder fails at time 0::
+
+      [0] %Error: plb_lenc.sv:323: Assertion failed in plb_tb.dut.u_u_sweep2.u_lenc
+
+  The top's gatesim runs the partitions as RTL, whose assertions are
+  disabled only while their reset register is high. From a random start
+  that register can be low at the first clock edge, before the reset has
+  reached it. The partition's own gatesim runs its netlist, which has no
+  assertions. Not yet mended: the assertions must also wait for the first
+  reset, a change to the frozen RTL's checks.
+- Globally routed netlist, test=mode, from every start: the window-load
+  round trip of partition 2 exceeds its bound of 8 cycles on the first pass
+  after a scan shift::
+
+      [5347000] %Error: plb_wload.sv:480: Assertion failed in plb_tb.dut.u_u_sweep2.u_wload.trip_bound
+
+  The synthesized netlist passes the same test. The shift loads random data
+  into every chained flop of the top, and the reset that follows does not
+  clear them all, while in the synthesized netlist (no chains yet) the
+  shift changes nothing. A top register without reset that the window-load
+  path reads is the likely cause; it is not yet found.

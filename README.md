@@ -12,18 +12,21 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 ![plb_sweep after detailed routing, cells and clock nets](runs/plb_sweep_final.png)
 
 The design is **not signed off**. The RTL is frozen (commit 13516e1). The
-partition `plb_sweep` is routed to GDS and its full `signoff run` is open on
-two items, both in `signoff/pending`. The top `plb_top` is placed, its clock
-tree is built and it is globally routed; its detailed route, GDS and full
-sign-off run are the next work (runs/top-route.rst).
+partition `plb_sweep` is routed to GDS (run route-2) and its full `signoff
+run` is open on one item, seven slew pins at SS, listed in
+`signoff/pending`. The top `plb_top` (run top-3) is placed, its clock tree
+is built and it is globally routed; its detailed route did not finish in
+the time this run had (runs/top-route.rst), so the top has no GDS and no
+full sign-off run yet. A partial run on the top's globally routed netlist
+found two gate-level simulation failures, both open (see Open items).
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
-partition's figures come from its full `signoff run` (run route-1, commit
-25d643e, recorded in runs/signoff.csv), at SS for setup and FF for hold with
+partition's figures come from its full `signoff run` (run route-2, commit
+a066c38, recorded in runs/signoff.csv), at SS for setup and FF for hold with
 5% OCV and extracted parasitics. The top's come from its flow logs with
-estimated parasitics (runs/index.rst).
+estimated parasitics (run top-3, runs/index.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -34,11 +37,15 @@ estimated parasitics (runs/index.rst).
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, on RTL and in the partition's gatesim | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep setup and hold, all modes | 0 ps | +17.7 ps at SS, +9.2 ps at FF | route-1, signoff | met |
-| plb_sweep port-register skew | 46.9 ps | 11.4 ps | route-1, signoff | met |
-| plb_sweep static drop | 0.5% a rail | VDD 0.80%, VSS 0.33% | route-1, signoff | open |
-| plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, 1 router marker | route-1, signoff | open |
-| plb_top setup and hold | 0 ps | -37.7 ps (scan_in false in func) and -1.4 ps at global route | top-2, flow log | open |
+| plb_sweep setup and hold, all modes | 0 ps | +8.3 ps at SS, +8.8 ps at FF | route-2, signoff | met |
+| plb_sweep port-register skew | 46.9 ps | 7.6 ps | route-2, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.39%, VSS 0.18% | route-2, signoff | met |
+| plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, no router marker | route-2, signoff | met |
+| plb_sweep slew at SS | 0.32 ns | 7 pins over, worst 0.358 ns | route-2, signoff | open |
+| plb_sweep power, workload at TT | reported | 28.8 mW | route-2, signoff | figure |
+| plb_top setup and hold | 0 ps | -52.0 ps (clock-gate enables) and -1.3 ps at global route | top-3, flow log | open |
+| plb_top hold buffers | counted (DR-12) | 4,436 at the clock tree; 1,233 with branch-aware stitching (trial) | top-3, top4-trial, flow logs | figure |
+| plb_top gate-level simulation | pass | fails: assertion at time 0 from random starts; test=mode after a scan shift | top-3, `signoff run --only rtl,gatesim` | open |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized, 26,432 placed with hold repair | route-1 | met |
 | plb_top own size | 16,000 planned, 32,000 locked | 36,002 synthesized | synthesis | within the locked 1.5 x 32,000 |
 | partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | route-1 | met |
@@ -48,8 +55,8 @@ estimated parasitics (runs/index.rst).
 | channels between partitions | 10 um at most | 8.05 um in a column, 4.0 um to the spine | top-1 floorplan check | met |
 | SLVT share per level | 32% at most | 9.9% plb_sweep (routed), 5.3% top (placed) | `make targets`, floorplan check | met |
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
-| scan shift through every chain | all chains | 14 of 14 in the routed partition; 84 of 84 at the top (placed top, routed partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
-| no control output unknown after reset | all 5 | 0 of 5 unknown (placed top, routed partitions) | `make xcheck-plb_top` | met |
+| scan shift through every chain | all chains | 14 of 14 in route-2; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| no control output unknown after reset | all 5 | 0 of 5 unknown (top-3 placed, route-2 partitions) | `make xcheck-plb_top` | met |
 | flat timing, top sign-off, IR split | per the specification | not run | | open |
 
 ## Using the repository
@@ -69,10 +76,17 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   global route, detailed route, ECO, final database and stream, one database
   per stage under `build/LEVEL/`. A stage runs again when the content of its
   inputs changes. `THREADS` sets the thread count (4 by default).
-  `make plb_sweep-views` writes the partition's LEF and its Liberty at SS, TT
-  and FF, each corner in a session of its own, which the top reads.
+  `make plb_sweep-views` and `make plb_top-views` write a level's LEF and
+  its Liberty at SS, TT and FF, each corner in a session of its own; the top
+  reads the partition's. `make plb_top-gds plb_top_FINAL_FROM=5_2_route`
+  writes the final database from the detailed route instead of the ECO, for
+  a sign-off run that shows what the ECO has to mend.
+- `make handoff` gathers each level's GDS, LEF, Liberty at each corner,
+  final netlist, SPEF, the SDC of each mode and the BIST and scan map in
+  `build/handoff/LEVEL`, with their SHA-256 sums.
 - `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
-  partition and then the top, and then the project's own checks: scan shift
+  partition and then the top, gathers the hand-off views, and then runs the
+  project's own checks: scan shift
   through every chain of both levels (`scan-sim-plb_sweep`,
   `scan-sim-plb_top`), the top's four-state run after reset
   (`xcheck-plb_top`), the targets that the command does not measure
@@ -107,19 +121,27 @@ committed.
 Sign-off is open. `signoff/pending` lists every item of the last full run
 that failed, with its figure and cause.
 
-- plb_sweep: static VDD drop 0.80% against the partition's 0.5% share, worst
-  beside the window halves' pin edge, and one M4 spacing marker where the two
-  window halves abut (runs/partition-route.rst). The next floorplan halves
-  the M5 strap pitch and leaves one pin pitch between the halves.
-- plb_top is through global route, not detailed route, GDS or sign-off.
-  After its clock tree the register clock arrives 269 to 664 ps after the
-  clk pin, against 286 ps at the partitions' clk pins and about 208 ps inside
-  them. The tree builder's balancing of the clock-gated merger and store
-  entries and of the partitions' insertion delay needs a tree of our own.
-  4,848 hold buffers went in at the clock tree. At global route setup misses
-  by 37.7 ps (the merger's next-beat clock-gate enable and the pass cycle
-  counter) and hold by 1.4 ps. Paths from scan_in are false in func and mbist
-  mode since this run, which has not been repeated with that constraint.
+- plb_sweep (route-2): seven pins over the 0.32 ns slew limit at SS,
+  worst 0.358 ns, after the ECO's reroute (runs/partition-route.rst). The
+  planned fix is a second repair round after the ECO's reroute.
+- plb_top (top-3) is through global route. Setup misses by 52.0 ps there,
+  all at clock-gate enables: the tree builder puts the gates' clock pins on
+  its macro tree with the partitions, earlier than the registers that
+  launch their enables. Hold misses by 1.3 ps. The clock tree needed 4,436
+  hold buffers, most on scan links between flops of different clock-gate
+  branches; walking each branch's flops together cut that to 1,233 in a
+  trial. The detailed route had reached its fourth iteration (24,610,
+  6,790, 5,644 and 1,834 markers) when this record was written; see
+  runs/top-route.rst for where it ended.
+- plb_top gate-level simulation fails (runs/top-route.rst). From random
+  starts an assertion in the partition's RTL, which the top's gatesim runs
+  in place of the partition, fails at time 0, before the partition's reset
+  register has loaded; its assertions must also wait for the first reset.
+  On the globally routed netlist, test=mode fails from every start: after a
+  scan shift the first pass exceeds the 8-cycle window-load bound in
+  partition 2, while the synthesized netlist, which has no chains yet,
+  passes. The likely cause is a top register without reset that keeps the
+  shifted data; it is not yet found.
 - The own checks that read the top's final database or both levels' sign-off
   runs (channel widths on the routed top, final utilization, IR split, flat
   timing) have run only on their bad inputs.
