@@ -123,6 +123,16 @@ router's markers.
      - 0
      - 0
      - 3,813 (59% with macros)
+   * - top-3
+     - plb_top
+     - 0a4fb72, route-2 views
+     - global route (detailed route stopped in its fifth iteration)
+     - -52.0
+     - -663
+     - -1.3 (FF)
+     - 0 after 9 extra iterations
+     - 1,441 when stopped
+     - 61,162 with macros (83%), 4,436 hold buffers
 
 Records:
 

@@ -163,6 +163,25 @@ input (-94.6 ps): the chains' serpentine walk links the bit-sliced FIFO
 entries, which sit on different clock-gate branches, one flop after the
 other.
 
+The detailed route (11 threads) converged slowly and was stopped in its
+fifth iteration, 2 h 32 min after it began, to free the machine for the
+partition's route-3::
+
+    [INFO DRT-0199]   Number of violations = 24610.
+    [INFO DRT-0199]   Number of violations = 6790.
+    [INFO DRT-0199]   Number of violations = 5644.
+    [INFO DRT-0199]   Number of violations = 1834.
+        Completing 80% with 1441 violations.
+
+The first four iterations took 19, 33, 28 and 41 minutes, with 2 h 38 min,
+3 h 57 min, 3 h 1 min and 2 h 23 min of processor time: the router kept
+8.2 of its 11 threads busy at first and 3.5 in the fourth iteration, whose
+batches waited 8 to 9 minutes each for a few slow regions. After the fourth
+iteration the markers were mostly end-of-line keep-outs, shorts and spacing
+on M2 to M4.
+Finding those regions, and making the top's route fit in one working
+session, comes before the next top run.
+
 Branch-aware stitching (trial)
 ------------------------------
 
@@ -171,7 +190,15 @@ tree only) walked each clock-gate branch's flops together and took the
 branches in a serpentine walk over their centroids. It needed 1,233 hold
 buffers at the clock tree instead of 4,436 (2,014 endpoints missed hold
 before repair instead of 5,053), with setup at -13.9 ps and hold at +0.2 ps
-after the tree's repair. It enters the flow with the next top run.
+after the tree's repair. Its global route needed more than 32 extra
+iterations to remove overflow, against 9 for top-3, so the longer scan
+wires cost routing resources; the trial's outcome at global route decides
+whether it enters the flow.
+
+The tree builder's ``-balance_levels`` option, tried on top-3's placed
+database with the flow's clock stage otherwise unchanged, gave the same
+tree: 5,053 endpoints missed hold before repair and 4,436 hold buffers went
+in, as without it.
 
 Gate-level simulation of the top
 --------------------------------

@@ -130,9 +130,10 @@ that failed, with its figure and cause.
   launch their enables. Hold misses by 1.3 ps. The clock tree needed 4,436
   hold buffers, most on scan links between flops of different clock-gate
   branches; walking each branch's flops together cut that to 1,233 in a
-  trial. The detailed route had reached its fourth iteration (24,610,
-  6,790, 5,644 and 1,834 markers) when this record was written; see
-  runs/top-route.rst for where it ended.
+  trial. The detailed route converged too slowly to finish here and was
+  stopped in its fifth iteration after 2 h 32 min (24,610, 6,790, 5,644 and
+  1,834 markers after the first four; runs/top-route.rst). Making the top's
+  route fit in one session comes before its next run.
 - plb_top gate-level simulation fails (runs/top-route.rst). From random
   starts an assertion in the partition's RTL, which the top's gatesim runs
   in place of the partition, fails at time 0, before the partition's reset
