@@ -133,6 +133,16 @@ router's markers.
      - 0 after 9 extra iterations
      - 1,441 when stopped
      - 61,162 with macros (83%), 4,436 hold buffers
+   * - route-3
+     - plb_sweep
+     - aa2aa73
+     - GDS, views, full sign-off: PASS
+     - +6.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 3,816 (59% with macros)
 
 Records:
 
@@ -146,6 +156,7 @@ Records:
   on.
 - ``partition-route.rst``: the partition's detailed route, stalled by SRAM
   pins off the routing tracks, its ECO, its first full sign-off (route-1),
-  and route-2 with the denser M5 straps and the parted window halves.
+  route-2 with the denser M5 straps and the parted window halves, and
+  route-3, whose two-round ECO signed the partition off.
 - ``top-route.rst``: the top's placement, clock tree and global route
   after the merger's rework.

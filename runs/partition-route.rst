@@ -171,3 +171,49 @@ signoff/pending; the planned fix is a second repair round after the ECO's
 reroute. The first run of route-2's sign-off failed only because the two
 rows that route-1 had left in signoff/pending no longer failed; they were
 removed and the run repeated.
+
+Run route-3: signed off
+-----------------------
+
+Route-3 repeats route-2's ECO with a second round (commit aa2aa73, ``make
+plb_sweep-gds plb_sweep-views`` at 12 threads, from route-2's detailed
+route). The first round repaired as route-2's did (53 buffers on 31 nets,
+9 resized cells, 57 hold buffers) and routed every net again. The second
+round's extraction then found what route-2 had left::
+
+    ECO round 2: setup slack 8.27 ps, hold slack 8.77 ps, 7 slew and load violations
+
+and inserted 10 buffers on 5 nets for slew and 20 hold buffers (hold was
+under the 10 ps margin), then routed again to no marker.
+
+A first sign-off run, of electrical alone, found no slew miss and failed
+only on the three pending rows that route-2 had left; they were removed.
+``signoff run signoff/plb_sweep.toml -j 12 --record`` then read
+**SIGNOFF PASS** (27 checks pass, the rest not applicable):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3
+   * - setup slack, SS
+     - +6.5 ps
+   * - hold slack, FF
+     - +9.7 ps
+   * - worst slew at SS
+     - 0.284 ns (limit 0.32)
+   * - port-register skew, SS
+     - 7.8 ps (limit 46.9)
+   * - clock latency, SS
+     - 212 ps
+   * - static drop, VDD and VSS
+     - 0.38% and 0.18% (limit 0.5%)
+   * - router markers, DRC markers
+     - 0 and 0
+   * - cell area
+     - 3,816 um2
+   * - power, workload at TT
+     - 28.8 mW
+
+The own scan check passes on route-3's netlist (14 of 14 chains). The top
+has not yet been run against route-3's views.

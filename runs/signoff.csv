@@ -4,15 +4,15 @@ plb_sweep,bench_pass_cycles,8430
 plb_sweep,bench_pass_cycles_ordered,8433
 plb_sweep,bench_pass_cycles_spread,9489
 plb_sweep,bench_window_load_cycles,5
-plb_sweep,cell_area_um2,3813.4
+plb_sweep,cell_area_um2,3816.17
 plb_sweep,core_area_um2,10182.1
 plb_sweep,die_area_um2,10628.8
 plb_sweep,excepted_endpoints,0
 plb_sweep,exceptions,6
-plb_sweep,hold_slack_ns,0.008773
+plb_sweep,hold_slack_ns,0.009723
 plb_sweep,period_ns,0.9375
-plb_sweep,power_mw,28.8235
-plb_sweep,setup_slack_ns,0.008273
+plb_sweep,power_mw,28.8255
+plb_sweep,setup_slack_ns,0.006479
 plb_sweep,synth_cells,25062
 plb_sweep,timed_endpoints,24936
-plb_sweep,wire_length_um,163041
+plb_sweep,wire_length_um,163097

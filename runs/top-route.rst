@@ -190,10 +190,14 @@ tree only) walked each clock-gate branch's flops together and took the
 branches in a serpentine walk over their centroids. It needed 1,233 hold
 buffers at the clock tree instead of 4,436 (2,014 endpoints missed hold
 before repair instead of 5,053), with setup at -13.9 ps and hold at +0.2 ps
-after the tree's repair. Its global route needed more than 32 extra
-iterations to remove overflow, against 9 for top-3, so the longer scan
-wires cost routing resources; the trial's outcome at global route decides
-whether it enters the flow.
+after the tree's repair. Its first global route, however, used all 50
+extra iterations without removing the overflow (top-3 needed 9), dropped a
+FIFO entry's clock non-default rule to reduce congestion, and was stopped
+in its next 10 extra iterations. A bit-sliced FIFO entry's 65 flops are
+spread over the merger, so walking them together likely crosses its width
+once for each of the 48 entries; the wire lengths were not measured. The
+trial is not in the flow. Balancing the gated branches against the free
+ones in the clock tree is the next thing to try.
 
 The tree builder's ``-balance_levels`` option, tried on top-3's placed
 database with the flow's clock stage otherwise unchanged, gave the same

@@ -12,9 +12,9 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 ![plb_sweep after detailed routing, cells and clock nets](runs/plb_sweep_final.png)
 
 The design is **not signed off**. The RTL is frozen (commit 13516e1). The
-partition `plb_sweep` is routed to GDS (run route-2) and its full `signoff
-run` is open on one item, seven slew pins at SS, listed in
-`signoff/pending`. The top `plb_top` (run top-3) is placed, its clock tree
+partition `plb_sweep` is routed to GDS and **signed off**: its full
+`signoff run` on run route-3 reads SIGNOFF PASS. The top `plb_top` (run
+top-3, against the partition's route-2 views) is placed, its clock tree
 is built and it is globally routed; its detailed route did not finish in
 the time this run had (runs/top-route.rst), so the top has no GDS and no
 full sign-off run yet. A partial run on the top's globally routed netlist
@@ -23,8 +23,8 @@ found two gate-level simulation failures, both open (see Open items).
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
-partition's figures come from its full `signoff run` (run route-2, commit
-a066c38, recorded in runs/signoff.csv), at SS for setup and FF for hold with
+partition's figures come from its full `signoff run` (run route-3, commit
+aa2aa73, recorded in runs/signoff.csv), at SS for setup and FF for hold with
 5% OCV and extracted parasitics. The top's come from its flow logs with
 estimated parasitics (run top-3, runs/index.rst).
 
@@ -37,12 +37,13 @@ estimated parasitics (run top-3, runs/index.rst).
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, and every 16-bit field | bench test=mbist_stuck, on RTL and in the partition's gatesim | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep setup and hold, all modes | 0 ps | +8.3 ps at SS, +8.8 ps at FF | route-2, signoff | met |
-| plb_sweep port-register skew | 46.9 ps | 7.6 ps | route-2, signoff | met |
-| plb_sweep static drop | 0.5% a rail | VDD 0.39%, VSS 0.18% | route-2, signoff | met |
-| plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, no router marker | route-2, signoff | met |
-| plb_sweep slew at SS | 0.32 ns | 7 pins over, worst 0.358 ns | route-2, signoff | open |
-| plb_sweep power, workload at TT | reported | 28.8 mW | route-2, signoff | figure |
+| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-3, signoff | met |
+| plb_sweep setup and hold, all modes | 0 ps | +6.5 ps at SS, +9.7 ps at FF | route-3, signoff | met |
+| plb_sweep port-register skew | 46.9 ps | 7.8 ps | route-3, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.38%, VSS 0.18% | route-3, signoff | met |
+| plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, no router marker | route-3, signoff | met |
+| plb_sweep slew at SS | 0.32 ns | worst 0.284 ns | route-3, signoff | met |
+| plb_sweep power, workload at TT | reported | 28.8 mW | route-3, signoff | figure |
 | plb_top setup and hold | 0 ps | -52.0 ps (clock-gate enables) and -1.3 ps at global route | top-3, flow log | open |
 | plb_top hold buffers | counted (DR-12) | 4,436 at the clock tree; 1,233 with branch-aware stitching (trial) | top-3, top4-trial, flow logs | figure |
 | plb_top gate-level simulation | pass | fails: assertion at time 0 from random starts; test=mode after a scan shift | top-3, `signoff run --only rtl,gatesim` | open |
@@ -55,7 +56,7 @@ estimated parasitics (run top-3, runs/index.rst).
 | channels between partitions | 10 um at most | 8.05 um in a column, 4.0 um to the spine | top-1 floorplan check | met |
 | SLVT share per level | 32% at most | 9.9% plb_sweep (routed), 5.3% top (placed) | `make targets`, floorplan check | met |
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
-| scan shift through every chain | all chains | 14 of 14 in route-2; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| scan shift through every chain | all chains | 14 of 14 in route-3; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
 | no control output unknown after reset | all 5 | 0 of 5 unknown (top-3 placed, route-2 partitions) | `make xcheck-plb_top` | met |
 | flat timing, top sign-off, IR split | per the specification | not run | | open |
 
@@ -118,19 +119,17 @@ committed.
 
 ## Open items
 
-Sign-off is open. `signoff/pending` lists every item of the last full run
-that failed, with its figure and cause.
+The partition is signed off; the top is not. `signoff/pending` lists the
+project's own open checks.
 
-- plb_sweep (route-2): seven pins over the 0.32 ns slew limit at SS,
-  worst 0.358 ns, after the ECO's reroute (runs/partition-route.rst). The
-  planned fix is a second repair round after the ECO's reroute.
-- plb_top (top-3) is through global route. Setup misses by 52.0 ps there,
+- plb_top (top-3, against route-2's views) is through global route; the
+  next top run takes route-3's views. Setup misses by 52.0 ps there,
   all at clock-gate enables: the tree builder puts the gates' clock pins on
   its macro tree with the partitions, earlier than the registers that
   launch their enables. Hold misses by 1.3 ps. The clock tree needed 4,436
   hold buffers, most on scan links between flops of different clock-gate
   branches; walking each branch's flops together cut that to 1,233 in a
-  trial. The detailed route converged too slowly to finish here and was
+  trial, whose global route then could not remove its overflow. The detailed route converged too slowly to finish here and was
   stopped in its fifth iteration after 2 h 32 min (24,610, 6,790, 5,644 and
   1,834 markers after the first four; runs/top-route.rst). Making the top's
   route fit in one session comes before its next run.
