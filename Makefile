@@ -117,7 +117,7 @@ build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 # The final database comes from the ECO. LEVEL_FINAL_FROM=5_2_route writes
 # it from the detailed route instead, for a sign-off run that shows what the
 # ECO has to mend when there is no time for its full reroute.
-$(1)_FINAL_FROM ?= 5_3_eco
+$(1)_FINAL_FROM ?= $$(or $$($(1)_FINAL_DEFAULT),5_3_eco)
 
 build/$(1)/stamps/final: build/$(1)/$$($(1)_FINAL_FROM).odb FORCE
 	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/final.tcl)
@@ -185,6 +185,11 @@ plb_sweep_GDS =
 plb_top_LEFS = $(foreach name,fakeram_256x64 fakeram7_256x256 fakeregfile_128x64,$(KIT_DIR)/lef/$(name).lef) \
     $(abspath build/plb_sweep/views/plb_sweep.lef)
 plb_top_GDS = build/plb_sweep/6_final.gds
+
+# The top's ECO routes every wire again, which takes longer than its
+# detailed route, so its final database comes from the detailed route
+# until its route converges faster.
+plb_top_FINAL_DEFAULT = 5_2_route
 
 $(eval $(call level_rules,plb_sweep))
 $(eval $(call level_rules,plb_top))

@@ -15,10 +15,16 @@ check_supply_pins
 
 # DETAILED ROUTE
 file mkdir $build/reports
+# A level may bound the router's iterations (route_end_iter), so that a
+# first pass ends in a known time and its markers are counted, not mended.
+set route_args {}
+if {[info exists route_end_iter]} {
+    lappend route_args -droute_end_iter $route_end_iter
+}
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -output_maze $build/reports/route_maze.log \
-    -verbose 1
+    -verbose 1 {*}$route_args
 
 # ANTENNAS
 # The kit's technology file has no antenna rules, so this reports nothing

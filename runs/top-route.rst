@@ -223,13 +223,60 @@ every test:
   assertions. Not yet mended: the assertions must also wait for the first
   reset, a change to the frozen RTL's checks.
 - Globally routed netlist, test=mode, from every start: the window-load
-  round trip of partition 2 exceeds its bound of 8 cycles on the first pass
-  after a scan shift::
+  round trip of partition 2 exceeds its bound of 8 cycles::
 
       [5347000] %Error: plb_wload.sv:480: Assertion failed in plb_tb.dut.u_u_sweep2.u_wload.trip_bound
 
-  The synthesized netlist passes the same test. The shift loads random data
-  into every chained flop of the top, and the reset that follows does not
-  clear them all, while in the synthesized netlist (no chains yet) the
-  shift changes nothing. A top register without reset that the window-load
-  path reads is the likely cause; it is not yet found.
+  The synthesized netlist passes the same test.
+
+Diagnosis and change
+~~~~~~~~~~~~~~~~~~~~
+
+Both failures come from the partitions' RTL models receiving values that
+mean nothing, not from the design. We rebuilt the sign-off run's
+simulation of the globally routed netlist with a probe at each clock edge
+of partition 2's ports and of its window loader (seed1 and the all-ones
+start, Verilator at 2 threads).
+
+- The top drives each partition's ``rst_n`` from a register without reset
+  (``part_rst_n``), and the partition registers it again (``rst``). Its
+  assertions are disabled only while ``rst`` is high, so from a random start
+  they check the partition's random state at the first two clock edges.
+- ``part_rst_n`` is a scan flop in the routed netlist. During the bench's
+  scan shift it carries shift data, so the partition models leave reset
+  while the top's response registers (``u_store.rsp_valid[2]``,
+  ``rsp_first[2]``, ``rsp_held[2]``, ``rsp_waited[2]``) shift random values
+  past them. At the seventh shift clock partition 2 took a response with
+  no request outstanding, and its round-trip counter read an unwritten
+  entry (77 cycles). The assertion fires during the shift, 1.9 us before
+  ``test_mode`` falls. In the synthesized netlist ``part_rst_n`` has no
+  scan input and loads 0 from the held reset, so the partitions stay in
+  reset throughout the shift.
+
+Two variants of the routed netlist's simulation passed test=mode from
+seed1 and the all-ones start with the synthesized netlist's figures (pass
+cycles 2,428, 2,643 and 8,427, largest round trip 5 cycles in every
+partition): the bench with the design's assertions off during the shift,
+and the netlist with ``part_rst_n``'s scan multiplexer removed. Nothing
+shifted in survives into functional mode.
+
+The bench now turns the design's assertions off from power-on and for a
+scan shift, and on again once the reset has been held long enough to reach
+the partitions (``$assertoff`` and ``$asserton`` on ``dut``). The RTL is
+unchanged. Rebuilt with the new bench, top-3's simulations pass
+test=workload from seed2 (synthesized netlist), and test=mode from seed1,
+seed2 and the all-ones start, test=workload from seed3 and test=reset_both
+from seed2 (globally routed netlist).
+
+A change to the RTL's checks was tried first: a flag in each module that
+holds its assertions off until the first reset. It left no logic, yet it
+changed both synthesized netlists (plb_sweep 25,062 to 25,840 cells,
+plb_top 35,757 to 35,487), since the optimizer takes a different course,
+so it would have sent both levels through a new run. It is not in the
+design.
+
+Synthesis merged the four ``part_rst_n`` registers into one flop, which
+drives all four partitions' ``rst_n`` pins, and the four
+``part_bist_start`` registers likewise. The plan places one such register
+at each partition's edge. Keeping the four copies needs an RTL or
+synthesis change, which waits for the next RTL change.

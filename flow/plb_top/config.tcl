@@ -51,3 +51,9 @@ set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread
+
+# DETAILED ROUTE
+# The first pass stops after four iterations (top-3's first four took about
+# two hours), so that the sign-off run follows in the same session. The
+# markers they leave are counted and listed, not mended.
+set route_end_iter 4
