@@ -135,14 +135,16 @@ build/$(1)/klayout.lyt: $$(KIT_LYT) FORCE
 	    --lef-files $$(KIT_LEFS) $$($(1)_LEFS) --reference-dir $$(abspath build/$(1)) > /dev/null
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/klayout.lyt $$($(1)_GDS)
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/klayout.lyt $$($(1)_GDS) $$(if $$($(1)_BLOCK_GDS),$$($(1)_BLOCK_GDS) flow/merge_block_gds.py)
 	@echo "$(1): gds"
-	@GDS_ALLOW_EMPTY='$$(GDS_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	@GDS_ALLOW_EMPTY='$$($(1)_GDS_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
 	    -rd in_files="$$(KIT_GDS) $$($(1)_GDS)" -rd seal_file= -rd out_file=build/$(1)/6_final.tmp.gds \
 	    -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	    || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 	@! grep -E '^\[(ERROR|WARNING)\]' build/$(1)/logs/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
+	@$$(if $$($(1)_BLOCK_GDS),$$(PYTHON_EXE) flow/merge_block_gds.py build/$(1)/6_final.tmp.gds $$($(1)_BLOCK_GDS) \
+	    build/$(1)/6_final.tmp.gds $$(KIT_GDS) >> build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; })
 	@mv build/$(1)/6_final.tmp.gds $$@
 
 # The BIST and scan map, from the placed and stitched database
@@ -184,7 +186,13 @@ plb_sweep_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef
 plb_sweep_GDS =
 plb_top_LEFS = $(foreach name,fakeram_256x64 fakeram7_256x256 fakeregfile_128x64,$(KIT_DIR)/lef/$(name).lef) \
     $(abspath build/plb_sweep/views/plb_sweep.lef)
-plb_top_GDS = build/plb_sweep/6_final.gds
+plb_top_GDS =
+
+# The top streams its partition as an empty cell and then merges the
+# partition's own GDS in under that name.
+plb_top_BLOCK_GDS = build/plb_sweep/6_final.gds
+plb_sweep_GDS_EMPTY = $(GDS_EMPTY)
+plb_top_GDS_EMPTY = $(GDS_EMPTY)|plb_sweep
 
 # The top's ECO routes every wire again, which takes longer than its
 # detailed route, so its final database comes from the detailed route

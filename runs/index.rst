@@ -143,6 +143,16 @@ router's markers.
      - 0
      - 0
      - 3,816 (59% with macros)
+   * - top-4
+     - plb_top
+     - 019222e, route-3 views
+     - GDS, full sign-off: FAIL (8 checks)
+     - -590.5 (mbist), -23.5 (func)
+     - not recorded
+     - -251.5 (shift), -24.3 (func, FF)
+     - 0
+     - 1,359
+     - 6,759 of its own (signoff), 4,662 hold buffers
 
 Records:
 

@@ -16,3 +16,21 @@ plb_sweep,setup_slack_ns,0.006479
 plb_sweep,synth_cells,25062
 plb_sweep,timed_endpoints,24936
 plb_sweep,wire_length_um,163097
+plb_top,bench_mbist_cycles,2573
+plb_top,bench_pass_cycles,8430
+plb_top,bench_pass_cycles_ordered,8433
+plb_top,bench_pass_cycles_spread,9489
+plb_top,bench_window_load_cycles,5
+plb_top,cell_area_um2,6759.05
+plb_top,core_area_um2,73654.7
+plb_top,die_area_um2,74835.3
+plb_top,excepted_endpoints,2340
+plb_top,exceptions,31
+plb_top,hold_slack_ns,-0.251478
+plb_top,max_delays_ns,15.9375
+plb_top,period_ns,0.9375
+plb_top,power_mw,213.21
+plb_top,setup_slack_ns,-0.590547
+plb_top,synth_cells,35757
+plb_top,timed_endpoints,56836
+plb_top,wire_length_um,623189

@@ -280,3 +280,73 @@ drives all four partitions' ``rst_n`` pins, and the four
 ``part_bist_start`` registers likewise. The plan places one such register
 at each partition's edge. Keeping the four copies needs an RTL or
 synthesis change, which waits for the next RTL change.
+
+Top-4: detailed route, GDS and the first full sign-off run
+----------------------------------------------------------
+
+Top-4 took plb_top from its floorplan against route-3's views
+(``make plb_top-route`` at 12 threads, commit 019222e). Placement ended at
+-38.6 ps, the clock tree inserted 4,662 hold buffers, and global route had
+no overflow, with setup at -16.4 ps (``list_ready`` into the merger's
+next-beat clock gate) and hold at -12.5 ps. The detailed route stops after
+its fifth iteration (``route_end_iter``), and the final database comes
+from it, without the ECO::
+
+    [INFO DRT-0199]   Number of violations = 25202.
+    [INFO DRT-0199]   Number of violations = 6677.
+    [INFO DRT-0199]   Number of violations = 5393.
+    [INFO DRT-0199]   Number of violations = 1628.
+    detailed route violations: 1359
+
+The full sign-off run (``signoff run signoff/plb_top.toml --record -j 12``)
+took 21 minutes and reads SIGNOFF FAIL: 21 checks pass, among them gatesim
+(24 of 24, with the bench change above), equiv, rtl, bench, coverage,
+mutants, macros, grid, sdc, constrained and levels. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - miss
+     - cause
+   * - routing, drc
+     - 1,359 router markers; 146 deck markers (M4 to M6 spacing, V3 to V6)
+     - the markers that the run names lie in the merger, near (163 to 190,
+       172 to 188) um, among the FIFO entries' gated clock nets; the route
+       stopped before it could clear them
+   * - drc, lvs
+     - ``plb_sweep is not drawn as in its library``; LVS not traced
+     - the stream merged the partition's via cells into the top's cells of
+       the same name; mended since (below), not yet run again
+   * - crossings
+     - 56 unlisted crossings, ``scan_in`` to ``u_sweep*.scan_in``
+     - a missing entry; listed since, and the check passes
+       (``--only crossings``)
+   * - slack
+     - setup -23.5 ps func and -590.5 ps mbist (BIST write data into
+       ``u_cell1.u_ram``); hold -24.3 ps func at FF, -251.5 ps shift
+       (``u_regs.wdata_q`` to ``u_regs.scratch``, cfg_clk to clk)
+     - the flow repairs timing in func mode only, and no ECO ran
+   * - clocks
+     - port skew 57.5 ps (46.9 allowed); clock slew 183 ps at TT on 1,311
+       of 8,253 pins (60 ps allowed)
+     - the merger FIFO entries' gated branches
+   * - electrical
+     - slew over 0.32 ns on 112 pins at SS, worst 2.18 ns on one net of
+       142 fF
+     - no repair after the route
+   * - ir
+     - static drop 3.41% VDD at u_sweep2, 4.22% VSS at u_sweep0 (2.5%
+       allowed)
+     - the top's straps over the partitions; not yet looked into
+
+The stream of the top read the partition's GDS after the kit's, and
+KLayout adds a file's cells to those of the same name, so every kit cell
+and the via cells that both levels' streams name alike were drawn twice,
+and seven via cells of the partition took the top's geometry as well. The
+top now streams the partition as an empty cell and merges its GDS in
+afterwards (``flow/merge_block_gds.py``): the top's own cells take the
+top's name first, the partition's kit cells are left empty, and every cell
+under the partition is checked against the partition's GDS. It failed as it
+must when given an already merged stream. The stream was rebuilt with it,
+but drc and lvs have not been run on it again.

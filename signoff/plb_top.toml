@@ -70,6 +70,13 @@ modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so the tester drives each reset directly and holds it through shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_sweep*.scan_in"]
+modes = ["func", "mbist"]
+reason = "the top's scan inputs that feed the partitions' chains reach only scan flops' SI pins, which their multiplexers ignore while scan_en is low in func and mbist; both modes' constraints declare the scan_in paths false"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.xreq_reg"]
 reason = "register-port request, from the cfg_clk state machine into the two-stage u_xreq_sync on clk"

@@ -13,20 +13,20 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 The design is **not signed off**. The RTL is frozen (commit 13516e1). The
 partition `plb_sweep` is routed to GDS and **signed off**: its full
-`signoff run` on run route-3 reads SIGNOFF PASS. The top `plb_top` (run
-top-3, against the partition's route-2 views) is placed, its clock tree
-is built and it is globally routed; its detailed route did not finish in
-the time this run had (runs/top-route.rst), so the top has no GDS and no
-full sign-off run yet. A partial run on the top's globally routed netlist
-found two gate-level simulation failures, both open (see Open items).
+`signoff run` on run route-3 reads SIGNOFF PASS, again with the bench of
+commit 019222e. The top `plb_top` (run top-4, against route-3's views) is
+routed to GDS with its detailed route stopped after five iterations, and
+its first full `signoff run` reads SIGNOFF FAIL with the misses listed in
+runs/top-route.rst and under Open items below.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
 partition's figures come from its full `signoff run` (run route-3, commit
 aa2aa73, recorded in runs/signoff.csv), at SS for setup and FF for hold with
-5% OCV and extracted parasitics. The top's come from its flow logs with
-estimated parasitics (run top-3, runs/index.rst).
+5% OCV and extracted parasitics. The top's come from its first full
+`signoff run` (run top-4, commit 019222e, recorded in runs/signoff.csv) and
+its flow logs. The picture of the routed top is runs/plb_top_final.png.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -44,9 +44,14 @@ estimated parasitics (run top-3, runs/index.rst).
 | plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, no router marker | route-3, signoff | met |
 | plb_sweep slew at SS | 0.32 ns | worst 0.284 ns | route-3, signoff | met |
 | plb_sweep power, workload at TT | reported | 28.8 mW | route-3, signoff | figure |
-| plb_top setup and hold | 0 ps | -52.0 ps (clock-gate enables) and -1.3 ps at global route | top-3, flow log | open |
-| plb_top hold buffers | counted (DR-12) | 4,436 at the clock tree; 1,233 with branch-aware stitching (trial) | top-3, top4-trial, flow logs | figure |
-| plb_top gate-level simulation | pass | fails: assertion at time 0 from random starts; test=mode after a scan shift | top-3, `signoff run --only rtl,gatesim` | open |
+| plb_top setup, all modes | 0 ps | -23.5 ps func, -590.5 ps mbist (BIST write data) | top-4, signoff | open |
+| plb_top hold, all modes | 0 ps | -24.3 ps func at FF, -251.5 ps shift (cfg_clk to clk) | top-4, signoff | open |
+| plb_top DRC, LVS, router markers | none | 1,359 router markers in the merger; LVS not traced (stream fault, mended, not re-run) | top-4, signoff | open |
+| plb_top static drop | 2.5% a rail | VDD 3.41%, VSS 4.22% | top-4, signoff | open |
+| plb_top clocks | port skew 46.9 ps, clock slew 60 ps | 57.5 ps; 183 ps on 1,311 pins at TT | top-4, signoff | open |
+| plb_top power, workload at TT | reported | 213.2 mW | top-4, signoff | figure |
+| plb_top hold buffers | counted (DR-12) | 4,662 at the clock tree; 1,233 with branch-aware stitching (trial) | top-4, top4-trial, flow logs | figure |
+| plb_top gate-level simulation | pass | 24 of 24 | top-4, signoff | met |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized, 26,432 placed with hold repair | route-1 | met |
 | plb_top own size | 16,000 planned, 32,000 locked | 36,002 synthesized | synthesis | within the locked 1.5 x 32,000 |
 | partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | route-1 | met |
@@ -58,7 +63,7 @@ estimated parasitics (run top-3, runs/index.rst).
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
 | scan shift through every chain | all chains | 14 of 14 in route-3; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
 | no control output unknown after reset | all 5 | 0 of 5 unknown (top-3 placed, route-2 partitions) | `make xcheck-plb_top` | met |
-| flat timing, top sign-off, IR split | per the specification | not run | | open |
+| flat timing, top targets, IR split | per the specification | not run on top-4 | | open |
 
 ## Using the repository
 
@@ -79,9 +84,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   inputs changes. `THREADS` sets the thread count (4 by default).
   `make plb_sweep-views` and `make plb_top-views` write a level's LEF and
   its Liberty at SS, TT and FF, each corner in a session of its own; the top
-  reads the partition's. `make plb_top-gds plb_top_FINAL_FROM=5_2_route`
-  writes the final database from the detailed route instead of the ECO, for
-  a sign-off run that shows what the ECO has to mend.
+  reads the partition's. `LEVEL_FINAL_FROM` names the stage that the final
+  database comes from: the ECO for the partition, and for now the detailed
+  route for the top, whose ECO (a full reroute) does not fit a session yet.
+  The top's detailed route stops after five iterations (`route_end_iter`).
 - `make handoff` gathers each level's GDS, LEF, Liberty at each corner,
   final netlist, SPEF, the SDC of each mode and the BIST and scan map in
   `build/handoff/LEVEL`, with their SHA-256 sums.
@@ -122,26 +128,19 @@ committed.
 The partition is signed off; the top is not. `signoff/pending` lists the
 project's own open checks.
 
-- plb_top (top-3, against route-2's views) is through global route; the
-  next top run takes route-3's views. Setup misses by 52.0 ps there,
-  all at clock-gate enables: the tree builder puts the gates' clock pins on
-  its macro tree with the partitions, earlier than the registers that
-  launch their enables. Hold misses by 1.3 ps. The clock tree needed 4,436
-  hold buffers, most on scan links between flops of different clock-gate
-  branches; walking each branch's flops together cut that to 1,233 in a
-  trial, whose global route then could not remove its overflow. The detailed route converged too slowly to finish here and was
-  stopped in its fifth iteration after 2 h 32 min (24,610, 6,790, 5,644 and
-  1,834 markers after the first four; runs/top-route.rst). Making the top's
-  route fit in one session comes before its next run.
-- plb_top gate-level simulation fails (runs/top-route.rst). From random
-  starts an assertion in the partition's RTL, which the top's gatesim runs
-  in place of the partition, fails at time 0, before the partition's reset
-  register has loaded; its assertions must also wait for the first reset.
-  On the globally routed netlist, test=mode fails from every start: after a
-  scan shift the first pass exceeds the 8-cycle window-load bound in
-  partition 2, while the synthesized netlist, which has no chains yet,
-  passes. The likely cause is a top register without reset that keeps the
-  shifted data; it is not yet found.
+- plb_top's first full sign-off run (top-4) fails crossings, routing, drc,
+  lvs, ir, slack, clocks and electrical (runs/top-route.rst). The router's
+  1,359 markers and the deck's markers that the run names lie in the merger, among the
+  FIFO entries' gated clock nets. The flow repairs timing in func mode only
+  and the top had no ECO, so mbist setup (-590.5 ps, BIST write data into a
+  cell-table SRAM), shift hold (-251.5 ps, cfg_clk to clk) and slew are
+  open. The drop over the partitions is 3.41% and 4.22%. The crossing
+  entry for the scan inputs and the stream's merge of the partition's GDS
+  are mended since, and only crossings has been run again.
+- The top's clock tree puts the clock-gate pins early and spreads the
+  registers from 257 to 628 ps, which costs 4,662 hold buffers. Synthesis
+  merged the four `part_rst_n` and `part_bist_start` registers into one
+  each, against the plan's one register at each partition's edge.
 - The own checks that read the top's final database or both levels' sign-off
   runs (channel widths on the routed top, final utilization, IR split, flat
   timing) have run only on their bad inputs.
