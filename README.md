@@ -137,8 +137,11 @@ project's own open checks.
   open. The drop over the partitions is 3.41% and 4.22%. The crossing
   entry for the scan inputs and the stream's merge of the partition's GDS
   are mended since, and only crossings has been run again.
-- The top's clock tree puts the clock-gate pins early and spreads the
-  registers from 257 to 628 ps, which costs 4,662 hold buffers. Synthesis
+- The top's clock tree puts the 83 clock gates on its macro tree with the
+  partitions, so their clock pins arrive at 342 to 496 ps at SS while the
+  registers arrive at 494 to 628 ps (top-4's clock-tree database, placement
+  parasitics). The chains link flops of different gate branches, which
+  costs 4,662 hold buffers, 82% of them on scan inputs. Synthesis
   merged the four `part_rst_n` and `part_bist_start` registers into one
   each, against the plan's one register at each partition's edge.
 - The own checks that read the top's final database or both levels' sign-off
