@@ -49,9 +49,73 @@ proc read_lefs {} {
     }
 }
 
+# MODE PORTS
+# A level may name mode ports (flow_free_ports) that its stages leave free,
+# so that one session times the paths of every mode that those ports select:
+# the BIST's paths into the SRAMs, say, which the functional constraints
+# switch off. Each sign-off mode holds these ports constant, so that no path
+# starts at them in any mode, and the stages time none either. A timing view
+# keeps the committed constraints, since it is a hand-off file.
+# Settings that only some levels give
+foreach {name default} {flow_free_ports {} balanced_clocks {} skew_clock_gates 0 repair_scan_hold 0} {
+    if {![info exists $name]} {
+        set $name $default
+    }
+}
+
+proc free_mode_ports {} {
+    global flow_free_ports
+    if {[info exists ::env(TIMING_VIEW)]} {
+        return
+    }
+    foreach name $flow_free_ports {
+        set port [get_ports $name]
+        unset_case_analysis $port
+        set_false_path -from $port
+    }
+}
+
+# SCAN INPUT HOLD
+# On a level that asks for it (repair_scan_hold): repair_timing -hold
+# buffers a net at its driver, so it leaves a scan input
+# whose driving flop also starts a tight functional path. Such a pin gets
+# hold buffers of its own: one more on each such pin a round, with the
+# parasitics estimated again after each round, for six rounds at most.
+set ::scan_hold_buffers 0
+proc repair_scan_input_hold {margin estimate} {
+    set start $::scan_hold_buffers
+    for {set round 0} {$round < 6} {incr round} {
+        # The paths are read before the netlist changes, which frees them.
+        set names {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max [expr {$margin - 0.001}]] {
+            set name [get_full_name [get_property $path endpoint]]
+            # A hold buffer costs up to 150 ps at SS: a pin without 200 ps
+            # of setup slack is left to the report.
+            if {[string match */SI $name] && [get_property [get_pins $name] slack_max] > 200} {
+                lappend names $name
+            }
+        }
+        puts "scan input hold, round $round: [llength $names] pins under the margin"
+        if {![llength $names]} {
+            break
+        }
+        foreach name $names {
+            set pin [get_pins $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_cell HB4xp67_ASAP7_75t_R -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name scan_hold_[incr ::scan_hold_buffers]
+        }
+        estimate_parasitics $estimate
+    }
+    puts "scan input hold buffers: [expr {$::scan_hold_buffers - $start}]"
+}
+
 proc read_constraints {} {
     global block platform_dir
     read_sdc constraints/$block.func.sdc
+    free_mode_ports
     source $platform_dir/setRC.tcl
 }
 

@@ -19,6 +19,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin
+if {$repair_scan_hold} {
+    repair_scan_input_hold $hold_margin -global_routing
+}
 set_dont_use $sizing_dont_use
 detailed_placement
 check_placement -verbose

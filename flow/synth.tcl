@@ -47,6 +47,18 @@ set file [open $build/rtl_files w]
 puts $file [join [lsort $sources] \n]
 close $file
 
+# KEPT REGISTERS
+# A level may name registers (keep_registers) whose bits must stay flops of
+# their own, such as one copy of a signal at each partition's edge, which
+# synthesis would otherwise merge into one flop.
+if {[info exists keep_registers]} {
+    yosys proc
+    foreach name $keep_registers {
+        simplemap w:$name %ci1 c:* %i
+        setattr -set keep 1 w:$name %ci1 c:* %i
+    }
+}
+
 # GENERIC SYNTHESIS
 # Adders are left to ABC's delay script, without the stock full-adder map or
 # synth's own ABC pass, because the full-adder cells are slow at SS.

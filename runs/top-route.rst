@@ -350,3 +350,87 @@ top's name first, the partition's kit cells are left empty, and every cell
 under the partition is checked against the partition's GDS. It failed as it
 must when given an already merged stream. The stream was rebuilt with it,
 but drc and lvs have not been run on it again.
+
+Top-4: flat timing, own targets, and the causes of its misses
+-------------------------------------------------------------
+
+``make flat-timing`` and ``make targets`` ran on top-4's databases and
+both levels' sign-off runs (``build/signoff``). Flat timing (``sta``, both
+final netlists, each partition's SPEF read with ``-path``, one session a
+mode and corner, about two minutes each) agrees with the top's sign-off
+run, which times the partitions by their views::
+
+    FLAT func SS setup WNS -23.5 ps TNS -125.8 ps FAIL
+    FLAT func FF hold WNS -24.3 ps TNS -431.7 ps FAIL
+    FLAT shift SS setup WNS 4181.6 ps TNS 0.0 ps PASS
+    FLAT shift FF hold WNS -168.0 ps TNS -13437.6 ps FAIL
+    FLAT mbist SS setup WNS -590.5 ps TNS -13401.4 ps FAIL
+    FLAT mbist FF hold WNS -24.3 ps TNS -401.7 ps FAIL
+
+The targets (``scripts/target_layout.tcl`` on each level's floorplan and
+final database, ``scripts/target_figures.tcl`` on the sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - plb_sweep (route-3)
+     - plb_top (top-4)
+   * - SLVT share
+     - 32% at most
+     - 10.0% (2,647 of 26,549 cells)
+     - 5.2% (2,254 of 43,488 cells)
+   * - starting utilization
+     - 56% +-0.5 (partition)
+     - 56.0%
+     - 81.4% with the partitions (information)
+   * - final utilization
+     - none
+     - 58.2%
+     - 82.9% with the partitions
+   * - scan chains
+     - 350 flops, max/min 1.10
+     - 14 chains, 282 to 283 flops
+     - 28 chains, 294 to 295 flops
+   * - channels
+     - 10 um at most
+     - none
+     - 8.05 um between the partitions of a column, 2.16 um to the spine
+   * - IR drop, partition plus top
+     - 3%
+     - 
+     - VDD 0.384% + 3.41% = 3.8% FAIL; VSS 0.179% + 4.22% = 4.4% FAIL
+   * - window-load round trip
+     - 8 cycles
+     - 5 cycles (workload run)
+     - 
+
+Reading the top's sign-off reports and databases gave these causes:
+
+- mbist setup (-590.5 ps) and the 142 fF net: the flow reads the func
+  constraints, which hold ``mbist_en`` at 0, so the BIST's paths into the
+  SRAMs were never timed or repaired in any stage. The net of 142 fF is
+  ``u_cell0.ram_wdata[12]``, a write-data net that is constant in func mode,
+  which ``repair_design`` leaves alone for that reason.
+- shift hold (-251.5 ps) and the output hold of ``scan_out[27]``: shift mode
+  times ``clk`` and ``cfg_clk`` from one tester clock. cfg_clk's registers
+  arrive at 77 ps, clk's at 494 ps (SS), so every cfg_clk-to-clk path and
+  the chain that ends on cfg_clk flops miss hold by the difference.
+- port buffers (56 ports, ``scan_out[28]`` to ``[83]``): the partitions'
+  scan outputs leave through the RTL's AND gate with ``test_mode``, whose
+  output the func constraints hold at 0, so ``buffer_ports`` skipped them.
+- clock slew at the merger's FIFO entries (183 ps at TT): a leaf buffer of
+  ``u_merge.g_fifo[0].g_entry[0]`` stands at (204, 182) um and its seven
+  flops at (145 to 169, 117 to 131) um, 60 ps of wire away. The last
+  legalization, with the 4,662 hold buffers in the crowded spine, moved the
+  tree's buffers that far.
+- IR drop: the worst points are the partitions' and the cell-table SRAMs'
+  own nodes, where the analysis draws each macro's current; the top's own
+  cells reach 2.27% (VDD) and 3.32% (VSS), the latter at the die's west
+  edge, 50 um from the nearest VSS bump. With the bumps on a checkerboard of
+  25 um (each rail still 50 um both ways, on two grids), the same top-4
+  database read 2.60% and 2.54% (``signoff run --only ir`` on a copy of the
+  configuration, outside the repository), with 1.69% and 1.88% at the own
+  cells; the worst points are then ``u_cell1.u_ram`` and ``u_sweep0``. The
+  bump script now draws that checkerboard.

@@ -18,6 +18,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 # Synthesis maps to plain flops, which become scan flops at the floorplan.
 # The later stages may size those.
 set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
+# The reset and the BIST start reach each partition from a flop of its own
+# at the partition's edge, as the RTL writes them.
+set keep_registers {part_rst_n part_bist_start}
+# The BIST's paths into the SRAMs are timed and repaired with the functional
+# ones (each sign-off mode holds mbist_en constant). Test mode stays held at
+# 0: freed, it made the scan outputs functional paths (top-5a's placement
+# missed by 94 ps on them), which no sign-off mode times at the clock's
+# period.
+set flow_free_ports {mbist_en}
 
 # FLOORPLAN
 # The spine is sized for 63% of its own cells and SRAMs at the start, which
@@ -51,9 +60,19 @@ set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread
+# The merger's next-beat and output gates take list_ready late, and their
+# clock arrives about 290 ps ahead of the registers' (top-5b).
+set skew_clock_gates 1
+# Scan inputs that hold repair leaves (top-5c: u_merge.skid_eop_reg/SI at
+# -101 ps after global route) get buffers of their own.
+set repair_scan_hold 1
+# cfg_clk's registers get clk's mean latency, since shift mode times the two
+# clocks together from one tester clock.
+set balanced_clocks {cfg_clk}
 
 # DETAILED ROUTE
-# The first pass stops after four iterations (top-3's first four took about
-# two hours), so that the sign-off run follows in the same session. The
-# markers they leave are counted and listed, not mended.
-set route_end_iter 4
+# The first pass stops after a few iterations (top-4's five took 2 h 10 min,
+# and left 25,202, 6,677, 5,393, 1,628 and 1,359 markers), so that two
+# sign-off runs follow in the same session. The markers left are counted and
+# listed, not mended.
+set route_end_iter 2

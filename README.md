@@ -59,11 +59,13 @@ its flow logs. The picture of the routed top is runs/plb_top_final.png.
 | line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff coverage | met |
 | mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | signoff mutants | met |
 | channels between partitions | 10 um at most | 8.05 um in a column, 4.0 um to the spine | top-1 floorplan check | met |
-| SLVT share per level | 32% at most | 9.9% plb_sweep (routed), 5.3% top (placed) | `make targets`, floorplan check | met |
+| SLVT share per level | 32% at most | 10.0% plb_sweep (route-3), 5.2% top (top-4) | `make targets` | met |
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
 | scan shift through every chain | all chains | 14 of 14 in route-3; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
 | no control output unknown after reset | all 5 | 0 of 5 unknown (top-3 placed, route-2 partitions) | `make xcheck-plb_top` | met |
-| flat timing, top targets, IR split | per the specification | not run on top-4 | | open |
+| flat timing, both levels, all modes | 0 ps | setup -23.5 ps func, -590.5 ps mbist; hold -24.3 ps func, -168.0 ps shift (FF) | top-4, `make flat-timing` | open |
+| static drop, partition plus top | 3% a rail | VDD 0.384% + 3.41% = 3.8%, VSS 0.179% + 4.22% = 4.4% | route-3 and top-4, `make targets` | open |
+| plb_top SLVT share, final utilization | 32% at most; reported | 5.2%; 82.9% with the partitions | top-4, `make targets` | met |
 
 ## Using the repository
 
@@ -144,9 +146,9 @@ project's own open checks.
   costs 4,662 hold buffers, 82% of them on scan inputs. Synthesis
   merged the four `part_rst_n` and `part_bist_start` registers into one
   each, against the plan's one register at each partition's edge.
-- The own checks that read the top's final database or both levels' sign-off
-  runs (channel widths on the routed top, final utilization, IR split, flat
-  timing) have run only on their bad inputs.
+- Flat timing and the targets ran on top-4 (runs/top-route.rst): flat
+  timing agrees with the top's sign-off run in every mode, and the drop of
+  partition plus top (3.8% VDD, 4.4% VSS) misses the 3% target.
 - The top's floorplan check fails its spine width (110.3 um against the
   plan's 100 um) and the die that follows from it, because the top's own
   logic is 2.25 times its estimate (doc/spec.rst, Floorplan and budgets).
