@@ -153,6 +153,26 @@ router's markers.
      - 0
      - 1,359
      - 6,759 of its own (signoff), 4,662 hold buffers
+   * - top-5a
+     - plb_top
+     - 27f8d79 with test_mode free, route-3 views
+     - detailed route, stopped in its first iteration
+     - -218.3 (global route)
+     - not recorded
+     - -31.4 (global route)
+     - 0
+     - not run
+     - 4,724 hold buffers
+   * - top-5d
+     - plb_top
+     - 27f8d79, route-3 views
+     - GDS, full sign-off: FAIL (7 checks), then OPEN with them pending
+     - -50.3 (func and mbist)
+     - not recorded
+     - -133.2 (shift), -42.4 (func, FF)
+     - 0
+     - 5,541 (4,870 in sign-off's check)
+     - 101 own hold buffers on scan inputs at the tree, 6 at global route (the tree's log was overwritten, see top-route.rst)
 
 Records:
 
@@ -168,5 +188,6 @@ Records:
   pins off the routing tracks, its ECO, its first full sign-off (route-1),
   route-2 with the denser M5 straps and the parted window halves, and
   route-3, whose two-round ECO signed the partition off.
-- ``top-route.rst``: the top's placement, clock tree and global route
+- ``top-route.rst``: the top's placement, clock tree and global route, top-4's
+  route and sign-off, flat timing and targets, and top-5's flow fixes
   after the merger's rework.

@@ -434,3 +434,135 @@ Reading the top's sign-off reports and databases gave these causes:
   configuration, outside the repository), with 1.69% and 1.88% at the own
   cells; the worst points are then ``u_cell1.u_ram`` and ``u_sweep0``. The
   bump script now draws that checkerboard.
+
+Top-5: the flow's mode ports, cfg_clk's latency, and clock-gate skew
+--------------------------------------------------------------------
+
+Top-5 took the top from synthesis again with the fixes for top-4's misses
+(commit 27f8d79): the BIST's paths timed in the flow, cfg_clk balanced to
+clk, the missing port buffers, the four ``part_rst_n`` and
+``part_bist_start`` flops kept, and the checkerboard of bumps. Its tries
+before the detailed route, each from the stage that changed:
+
+- Top-5a left both ``mbist_en`` and ``test_mode`` free in the flow. Freed,
+  test_mode made the scan outputs functional paths at the clock's period,
+  which no sign-off mode times: placement missed by 93.8 ps on
+  ``scan_out[11]``. The clock tree (4,724 hold buffers) estimated +11.4 ps
+  and +9.2 ps, but after global route the hold repair stopped with 2,456
+  endpoints found and -16.4 ps left, and the incremental route ended at
+  -218.3 ps setup. The detailed route was stopped 20 minutes in. Since then
+  only ``mbist_en`` is free, and the outputs that ``buffer_ports`` skips get
+  their buffers by script (56 scan outputs).
+- Top-5b placed at -49.0 ps (top-4: -38.6 ps). Its clock tree (5c) read
+  -126.5 ps at ``u_merge.u_next_gate.u_icg/ENA``: ``list_ready`` arrives
+  420 ps after the registers' mean arrival (555.6 ps), and the gate's clock
+  pin, on the macro tree, at 263.5 ps. Hold repair left one scan input,
+  ``u_merge.skid_eop_reg/SI``, at -57.5 ps, and -101 ps after global route,
+  where setup read -93.6 ps.
+- Legalizing the tree's buffers ahead of the repairs (a trial for the
+  clock slew of top-4) gave the same counts and slacks to the picosecond,
+  with and without it, so it was dropped.
+- Top-5d delays the clock of each gate whose enable misses (one clock
+  buffer at a time before its CLK pin, 21 ps each, while the launch paths
+  of its registers keep the margin), and gives scan inputs that hold repair
+  leaves buffers of their own.
+
+cfg_clk's chain took 20 buffers: its registers' mean arrival went from 89.0
+ps to 532.9 ps against clk's 523.7 ps (SS, placement parasitics).
+
+Top-5d's clock tree (``make plb_top-grt`` at 12 threads) delayed the
+clocks of 34 gates with 208 buffers in all: the merger's next-beat gate by
+ten and its output gate by nine, the sorted store's 32 entry gates by up to
+nine.
+After the repairs the tree read -3.7 ps setup and -25.3 ps hold (on
+``u_merge.next_data``, behind the delayed gate), with 101 own hold buffers
+on scan inputs. Global route had no overflow; after its repairs it read::
+
+    [INFO RSZ-0046] Found 2148 endpoints with hold violations.
+        final |       7 |       5 |            0 |    +0.3% | -69.664 | -877.451 | u_merge.g_fifo[0].g_entry[2].value[4]_reg/SI
+    scan input hold buffers: 6
+    worst slack max -40.20
+    worst slack min -48.76
+
+The setup miss is spread (``u_merge.pairs_high``, the sorted store's walk
+index, a cell-table SRAM's write data); the hold misses are the merger's
+FIFO entries' data inputs at FF, which hold repair left because their
+drivers also start tight setup paths. The detailed route runs three
+iterations (``route_end_iter`` 2), so that a sign-off run fits the session.
+
+Top-5d: detailed route and full sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route (three iterations, 12 threads, about 68 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 24714.
+    [INFO DRT-0199]   Number of violations = 6541.
+    [INFO DRT-0199]   Number of violations = 5541.
+
+Final, GDS (with the partition's GDS merged) and the bump file followed;
+the bumps are those of the committed file (50 VDD and 49 VSS bumps). The
+top's scan shift simulation (``make scan-sim-plb_top`` on top-5d's final
+netlist) passed 84 of 84 chains. The four-state check (``make
+xcheck-plb_top``) did not run: make found the flow's settings changed (a
+comment in the top's settings) and began to rebuild the top from
+synthesis; it was stopped at the clock tree, after it had rewritten the
+top's synthesis netlist and its floorplan, grid, pins and placement
+databases in the build folder (4 threads), and its clock-tree log, so
+top-5d's count of hold buffers at the tree is lost. The routed databases
+and the GDS that sign-off read are top-5d's.
+
+The full sign-off run (``signoff run signoff/plb_top.toml --record -j 12``,
+about 25 minutes) read SIGNOFF FAIL: 22 checks pass, crossings and the
+port buffers among them, and routing, ir, drc, lvs, slack, clocks and
+electrical fail. Against top-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-4
+     - top-5d
+   * - setup, func (SS)
+     - -23.5 ps
+     - -50.3 ps, ``u_store.g_part[3].walk_index``, 131 endpoints
+   * - setup, mbist (SS)
+     - -590.5 ps
+     - -50.3 ps, the same path as func
+   * - hold, func (FF)
+     - -24.3 ps
+     - -42.4 ps, merger FIFO inputs, 197 endpoints
+   * - hold, shift (SS)
+     - -251.5 ps (cfg_clk to clk)
+     - -133.2 ps, ``scan_in[13]`` into the sorted store's chain
+   * - pulse width
+     - met
+     - -136 ps on ``u_merge.skid_eop_reg/CLK``
+   * - port skew (SS)
+     - 57.5 ps
+     - 179.2 ps: ``list_data`` behind the delayed output gate
+   * - clock slew (TT)
+     - 183 ps, 1,311 pins
+     - 580 ps, 1,376 pins, worst at ``u_merge.skid_eop_reg/CLK``
+   * - slew at SS
+     - 112 pins, 2.18 ns; 142 fF net; 56 ports without buffer
+     - 204 pins, 0.64 ns; no capacitance miss; every port buffered
+   * - static drop
+     - 3.41% VDD, 4.22% VSS
+     - 2.60% VDD, 2.53% VSS at ``u_cell1.u_ram``'s node
+   * - router markers (sign-off's check), shorts
+     - 1,359, 285
+     - 4,870, 739 (three iterations, not five)
+   * - power at TT
+     - 213.2 mW
+     - 214.7 mW
+
+What this shows: the BIST's paths, the cfg_clk crossing and the port
+buffers are mended in the flow. The gate skew costs the port skew: the
+output gate's nine buffers make ``list_data`` late, so a top-6 should
+bound a gate's delay by the port registers' skew as well as by its launch
+slack, and delay the gates after repair rather than before (the loop took
+about 35 minutes at the clock tree). The remaining hold misses are data
+and scan inputs that hold repair leaves because their drivers start tight
+setup paths; the unfinished route of the merger gives the slew and pulse
+width misses. The misses stand in signoff/pending, and a second full run
+reads them as open.

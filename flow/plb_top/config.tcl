@@ -22,10 +22,12 @@ set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
 # at the partition's edge, as the RTL writes them.
 set keep_registers {part_rst_n part_bist_start}
 # The BIST's paths into the SRAMs are timed and repaired with the functional
-# ones (each sign-off mode holds mbist_en constant). Test mode stays held at
-# 0: freed, it made the scan outputs functional paths (top-5a's placement
-# missed by 94 ps on them), which no sign-off mode times at the clock's
-# period.
+# ones. No path from mbist_en itself is timed: the specification lets the
+# mode ports change only while both resets are asserted (Tavira-PLB
+# specification, Resets), and each sign-off mode holds mbist_en constant.
+# Test mode stays held at 0: freed, it made the scan outputs functional
+# paths (top-5a's placement missed by 94 ps on them), which no sign-off mode
+# times at the clock's period.
 set flow_free_ports {mbist_en}
 
 # FLOORPLAN

@@ -14,19 +14,20 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 The design is **not signed off**. The RTL is frozen (commit 13516e1). The
 partition `plb_sweep` is routed to GDS and **signed off**: its full
 `signoff run` on run route-3 reads SIGNOFF PASS, again with the bench of
-commit 019222e. The top `plb_top` (run top-4, against route-3's views) is
-routed to GDS with its detailed route stopped after five iterations, and
-its first full `signoff run` reads SIGNOFF FAIL with the misses listed in
-runs/top-route.rst and under Open items below.
+commit 019222e. The top `plb_top` (run top-5d, against route-3's views) is
+routed to GDS with its detailed route stopped after three iterations; its
+full `signoff run` reads SIGNOFF FAIL on routing, drc, lvs, slack, clocks,
+electrical and ir, and a second run reads them as open from
+`signoff/pending`. Runs top-4 and top-5 are in runs/top-route.rst.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
 partition's figures come from its full `signoff run` (run route-3, commit
 aa2aa73, recorded in runs/signoff.csv), at SS for setup and FF for hold with
-5% OCV and extracted parasitics. The top's come from its first full
-`signoff run` (run top-4, commit 019222e, recorded in runs/signoff.csv) and
-its flow logs. The picture of the routed top is runs/plb_top_final.png.
+5% OCV and extracted parasitics. The top's come from its full `signoff run`s
+(run top-4, commit 019222e, and run top-5d, commit 27f8d79, each recorded in
+runs/signoff.csv) and their flow logs. The picture of the routed top is runs/plb_top_final.png.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -44,16 +45,16 @@ its flow logs. The picture of the routed top is runs/plb_top_final.png.
 | plb_sweep DRC, LVS, router markers | none | DRC and LVS clean, no router marker | route-3, signoff | met |
 | plb_sweep slew at SS | 0.32 ns | worst 0.284 ns | route-3, signoff | met |
 | plb_sweep power, workload at TT | reported | 28.8 mW | route-3, signoff | figure |
-| plb_top setup, all modes | 0 ps | -23.5 ps func, -590.5 ps mbist (BIST write data) | top-4, signoff | open |
-| plb_top hold, all modes | 0 ps | -24.3 ps func at FF, -251.5 ps shift (cfg_clk to clk) | top-4, signoff | open |
-| plb_top DRC, LVS, router markers | none | 1,359 router markers in the merger; LVS not traced (stream fault, mended, not re-run) | top-4, signoff | open |
-| plb_top static drop | 2.5% a rail | VDD 3.41%, VSS 4.22% | top-4, signoff | open |
-| plb_top clocks | port skew 46.9 ps, clock slew 60 ps | 57.5 ps; 183 ps on 1,311 pins at TT | top-4, signoff | open |
-| plb_top power, workload at TT | reported | 213.2 mW | top-4, signoff | figure |
+| plb_top setup, all modes | 0 ps | -50.3 ps func and mbist (sorted store walk index); top-4: -590.5 ps mbist | top-5d, signoff | open |
+| plb_top hold, all modes | 0 ps | -42.4 ps func at FF, -133.2 ps shift (scan_in into a chain); top-4: -251.5 ps shift | top-5d, signoff | open |
+| plb_top DRC, LVS, router markers | none | 4,870 router markers and 739 shorts after three router iterations; LVS not traced | top-5d, signoff | open |
+| plb_top static drop | 2.5% a rail | VDD 2.60%, VSS 2.53% at a cell-table SRAM (top-4: 3.41%, 4.22%) | top-5d, signoff | open |
+| plb_top clocks | port skew 46.9 ps, clock slew 60 ps | 179.2 ps; 580 ps on 1,376 pins at TT | top-5d, signoff | open |
+| plb_top power, workload at TT | reported | 214.7 mW | top-5d, signoff | figure |
 | plb_top hold buffers | counted (DR-12) | 4,662 at the clock tree; 1,233 with branch-aware stitching (trial) | top-4, top4-trial, flow logs | figure |
-| plb_top gate-level simulation | pass | 24 of 24 | top-4, signoff | met |
+| plb_top gate-level simulation | pass | 24 of 24 | top-4 and top-5d, signoff | met |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized, 26,432 placed with hold repair | route-1 | met |
-| plb_top own size | 16,000 planned, 32,000 locked | 36,002 synthesized | synthesis | within the locked 1.5 x 32,000 |
+| plb_top own size | 16,000 planned, 32,000 locked | 35,518 synthesized | top-5 synthesis | within the locked 1.5 x 32,000 |
 | partition outline | near 1.4:1 | 85.32 x 119.34 um core, 1.40:1 | route-1 | met |
 | starting utilization | 56% | 56.0% with scan flops | route-1 | met |
 | line and branch coverage | 90% each | top 99.9% and 99.6%, partition 100% and 100% | signoff coverage | met |
@@ -61,7 +62,7 @@ its flow logs. The picture of the routed top is runs/plb_top_final.png.
 | channels between partitions | 10 um at most | 8.05 um in a column, 4.0 um to the spine | top-1 floorplan check | met |
 | SLVT share per level | 32% at most | 10.0% plb_sweep (route-3), 5.2% top (top-4) | `make targets` | met |
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | floorplan check | met |
-| scan shift through every chain | all chains | 14 of 14 in route-3; 84 of 84 at the top (top-3 placed, route-2 partitions) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| scan shift through every chain | all chains | 14 of 14 in route-3; 84 of 84 at the top (top-5d routed) | `make scan-sim-plb_sweep scan-sim-plb_top` | met |
 | no control output unknown after reset | all 5 | 0 of 5 unknown (top-3 placed, route-2 partitions) | `make xcheck-plb_top` | met |
 | flat timing, both levels, all modes | 0 ps | setup -23.5 ps func, -590.5 ps mbist; hold -24.3 ps func, -168.0 ps shift (FF) | top-4, `make flat-timing` | open |
 | static drop, partition plus top | 3% a rail | VDD 0.384% + 3.41% = 3.8%, VSS 0.179% + 4.22% = 4.4% | route-3 and top-4, `make targets` | open |
@@ -130,22 +131,24 @@ committed.
 The partition is signed off; the top is not. `signoff/pending` lists the
 project's own open checks.
 
-- plb_top's first full sign-off run (top-4) fails crossings, routing, drc,
-  lvs, ir, slack, clocks and electrical (runs/top-route.rst). The router's
-  1,359 markers and the deck's markers that the run names lie in the merger, among the
-  FIFO entries' gated clock nets. The flow repairs timing in func mode only
-  and the top had no ECO, so mbist setup (-590.5 ps, BIST write data into a
-  cell-table SRAM), shift hold (-251.5 ps, cfg_clk to clk) and slew are
-  open. The drop over the partitions is 3.41% and 4.22%. The crossing
-  entry for the scan inputs and the stream's merge of the partition's GDS
-  are mended since, and only crossings has been run again.
-- The top's clock tree puts the 83 clock gates on its macro tree with the
-  partitions, so their clock pins arrive at 342 to 496 ps at SS while the
-  registers arrive at 494 to 628 ps (top-4's clock-tree database, placement
-  parasitics). The chains link flops of different gate branches, which
-  costs 4,662 hold buffers, 82% of them on scan inputs. Synthesis
-  merged the four `part_rst_n` and `part_bist_start` registers into one
-  each, against the plan's one register at each partition's edge.
+- plb_top's full sign-off run on top-5d fails routing, drc, lvs, slack,
+  clocks, electrical and ir (runs/top-route.rst), each listed in
+  `signoff/pending`. Its detailed route stopped after three iterations
+  (4,870 markers, 739 shorts) and had no ECO. The flow now times the BIST's
+  paths (mbist setup from -590.5 to -50.3 ps), balances cfg_clk to clk
+  (shift hold from -251.5 to -133.2 ps, now on a scan input), buffers every
+  port, and keeps the four `part_rst_n` and `part_bist_start` flops. Its
+  clock-gate skew mends the merger's enables but makes `list_data` late
+  (port skew 179.2 ps against 46.9), and runs before the repairs for about
+  35 minutes: it should run after them and be bounded by the port skew.
+- Hold repair leaves data and scan inputs whose drivers start tight setup
+  paths (the merger's FIFO entries, -42.4 ps at FF). The top's clock tree
+  puts the clock gates on its macro tree, ahead of the registers.
+- The drop at the cell-table SRAM's node (2.60%) needs straps over the
+  SRAMs of their own; the own cells read 1.69% and 1.88% on top-4 with the
+  same bumps.
+- The four-state check (`make xcheck-plb_top`) has not run on top-5d (it
+  ran on top-3's placement).
 - Flat timing and the targets ran on top-4 (runs/top-route.rst): flat
   timing agrees with the top's sign-off run in every mode, and the drop of
   partition plus top (3.8% VDD, 4.4% VSS) misses the 3% target.
