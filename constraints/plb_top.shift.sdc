@@ -16,6 +16,12 @@ set_case_analysis 1 [get_ports test_mode]
 # The SRAM wrappers stay on their functional ports.
 set_case_analysis 0 [get_ports mbist_en]
 
+# SCAN FLOP DATA INPUTS
+# While scan_en is high every scan flop loads SI, so no D input is captured.
+# The kit's scan flops check D under !SE conditions, which the case value
+# turns off, and once more without a condition, which the timer keeps.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

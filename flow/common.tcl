@@ -55,16 +55,20 @@ proc read_lefs {} {
 # the BIST's paths into the SRAMs, say, which the functional constraints
 # switch off. Each sign-off mode holds these ports constant, so that no path
 # starts at them in any mode, and the stages time none either. A timing view
-# keeps the committed constraints, since it is a hand-off file.
+# keeps the committed constraints, since it is a hand-off file. A level may
+# also time its scan inputs in the stages (flow_timed_scan_inputs), whose
+# paths the functional constraints declare false: shift mode times them with
+# a minimum input delay of zero, so the first flop of each chain needs hold
+# buffers that only a timed path gets.
 # Settings that only some levels give
-foreach {name default} {flow_free_ports {} balanced_clocks {} skew_clock_gates 0 repair_scan_hold 0} {
+foreach {name default} {flow_free_ports {} repair_scan_hold 0 unit_prefixes {} unit_regions {} route_after_clean_grt 0 flow_timed_scan_inputs 0} {
     if {![info exists $name]} {
         set $name $default
     }
 }
 
 proc free_mode_ports {} {
-    global flow_free_ports
+    global flow_free_ports flow_timed_scan_inputs
     if {[info exists ::env(TIMING_VIEW)]} {
         return
     }
@@ -72,6 +76,9 @@ proc free_mode_ports {} {
         set port [get_ports $name]
         unset_case_analysis $port
         set_false_path -from $port
+    }
+    if {$flow_timed_scan_inputs} {
+        unset_path_exceptions -from [get_ports scan_in*]
     }
 }
 
@@ -415,10 +422,14 @@ proc is_repeater {master} {
 # or enable term) between them and the pin: forward from an input, backward
 # from an output. Returns instance handles.
 proc port_register_cells {term} {
-    set forward [expr {[$term getIoType] eq "INPUT"}]
+    return [boundary_cells [$term getNet] [expr {[$term getIoType] eq "INPUT"}]]
+}
+
+# The same from a net: forward to its loads or backward to its driver
+proc boundary_cells {net forward} {
     set found {}
     set visited {}
-    set queue [list [list [$term getNet] 0]]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]
         lassign $entry net gates
@@ -454,6 +465,354 @@ proc port_register_cells {term} {
         }
     }
     return $found
+}
+
+# The top's registers at a hardened block's signal pins, with the cells
+# between them and the pin, as a list of pin and cell list pairs. The clock,
+# mode and scan pins are left out.
+proc block_boundary_cells {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || \
+                [string match scan_* $name] || $name in {clk test_mode}} {
+            continue
+        }
+        set cells [boundary_cells [$iterm getNet] [$iterm isOutputSignal]]
+        if {[llength $cells]} {
+            lappend found $iterm $cells
+        }
+    }
+    return $found
+}
+
+# MACRO CLOCKS
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the flops around them. Their clock pins are taken off the clock
+# net before the tree is built and hung on the register tree's nearest leaf
+# afterwards.
+proc detach_clock_pins {masters} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    set detached {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $masters} {
+            lappend detached $iterm
+        }
+    }
+    foreach iterm $detached {
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# A leaf for an SRAM must carry the clock itself: reached from the clk port
+# through buffers and an even number of inverters, with no clock gate on the
+# way. A gated leaf would stop the SRAM's clock with its registers' enable.
+proc free_leaf {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$inversions % 2 == 0}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match INV* [$master getName]]} {
+            incr inversions
+        } elseif {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The clock buffer whose free leaf net is nearest to a pin, and its distance
+proc nearest_free_leaf {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 1e12
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match *clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getIoType] eq "INPUT" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf || ![free_leaf $net]} {
+            continue
+        }
+        lassign [$output getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free clock leaf for [[$iterm getInst] getName]"
+    }
+    return [list $best [expr {$best_distance / 1000.0}]]
+}
+
+# Each pin goes on the free leaf net whose driver is nearest to it.
+proc hang_on_leaves {iterms} {
+    foreach iterm $iterms {
+        lassign [nearest_free_leaf $iterm] leaf distance
+        set best [[$leaf findITerm Y] getNet]
+        $iterm connect $best
+        puts [format "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on %s, %.1f um from its driver" \
+            [$best getName] $distance]
+    }
+}
+
+# CLOCK LATENCY
+# The clock pins of a clock, by kind, with whether a clock gate stands
+# between each and the port: registers (flops only), clock gates, SRAMs and
+# hardened blocks. Pins are timer objects, since the database's names of
+# generated registers hold escaped brackets.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */clk] [get_pins -quiet */wclk] [get_pins -quiet */rclk]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set kind [expr {[string match fake* $name] ? "srams" : "blocks"}]
+        } elseif {[string match ICG* $name]} {
+            set kind gates
+        } elseif {[$master isSequential] && [regexp {^(DFF|SDF)} $name]} {
+            set kind registers
+        } else {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set gated 0
+        set net [$iterm getNet]
+        set root ""
+        while {$net ne "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                set root [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set source [$driver getInst]
+            if {[string match ICG* [[$source getMaster] getName]]} {
+                set gated 1
+                set input [$source findITerm CLK]
+            } else {
+                set input [$source findITerm A]
+            }
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        if {$root eq $clock} {
+            lappend sinks [list $kind $gated $pin]
+        }
+    }
+    return $sinks
+}
+
+# Minimum, mean and maximum rising arrival of each kind of sink, and of the
+# gated and free registers, in ps at one corner
+proc clock_latency_summary {clock corner} {
+    set values {}
+    foreach sink [clock_sinks $clock] {
+        lassign $sink kind gated pin
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e20} {
+            continue
+        }
+        dict lappend values $kind $arrival
+        if {$kind eq "registers"} {
+            dict lappend values [expr {$gated ? "gated registers" : "free registers"}] $arrival
+        }
+    }
+    set summary {}
+    dict for {kind list} $values {
+        set sum 0.0
+        foreach value $list {
+            set sum [expr {$sum + $value}]
+        }
+        dict set summary $kind [dict create count [llength $list] min [tcl::mathfunc::min {*}$list] \
+            mean [expr {$sum / [llength $list]}] max [tcl::mathfunc::max {*}$list]]
+    }
+    if {![dict exists $summary registers]} {
+        error "no register of $clock has a clock arrival"
+    }
+    return $summary
+}
+
+proc clock_latency_report {clock corner} {
+    dict for {kind figures} [clock_latency_summary $clock $corner] {
+        puts [format "clock %s at %s, %-16s %6d pins, latency %6.1f min %6.1f mean %6.1f max ps, spread %6.1f ps" \
+            $clock $corner $kind [dict get $figures count] [dict get $figures min] [dict get $figures mean] \
+            [dict get $figures max] [expr {[dict get $figures max] - [dict get $figures min]}]]
+    }
+}
+
+# A hardened block's insertion delay on one clock pin: the mean of the
+# minimum and maximum clock-tree paths (rising) that its timing view gives
+proc block_insertion_delay {lib_file pin} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            error "$lib_file has no $type arc"
+        }
+        lappend delays $value
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# UNITS
+# A level may name its units by their registers' names (unit_prefixes).
+# Flat synthesis keeps a unit's name on its registers only. Every other cell
+# joins the unit whose registers it drives, by a breadth-first walk back
+# through the logic from all registers at once, so that a cell shared by two
+# units goes to the nearer one.
+proc unit_of {name} {
+    global unit_prefixes
+    foreach {unit patterns} $unit_prefixes {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $unit
+            }
+        }
+    }
+    return ""
+}
+
+proc unit_cells {} {
+    set block [ord::get_db_block]
+    array set owner {}
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            set unit [unit_of [$inst getName]]
+            if {$unit ne ""} {
+                set owner($inst) $unit
+                lappend front $inst
+            }
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[info exists owner($source)] || [$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                set owner($source) $owner($inst)
+                lappend next $source
+            }
+        }
+        set front $next
+    }
+    set cells {}
+    foreach inst [array names owner] {
+        dict lappend cells $owner($inst) $inst
+    }
+    return $cells
+}
+
+proc cell_area {insts} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# Each unit's share of its cells inside the region that the floorplan kept
+# for it, and for the units that unit_regions names, a placement group that
+# holds their cells there from here on. The registers at a hardened block's pins join no
+# group, since they stay beside their pins.
+proc unit_regions {} {
+    global unit_regions
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    array set boundary {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+            foreach {iterm cells} [block_boundary_cells $inst] {
+                foreach cell $cells {
+                    set boundary($cell) 1
+                }
+            }
+        }
+    }
+    dict for {unit insts} [unit_cells] {
+        set property [odb::dbStringProperty_find $block region_$unit]
+        if {$property eq "NULL"} {
+            error "the floorplan kept no region for the unit $unit"
+        }
+        lassign [$property getValue] x0 y0 x1 y1
+        set inside 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set x [expr {double($x) / $dbu}]
+            set y [expr {double($y) / $dbu}]
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                incr inside
+            }
+        }
+        puts [format "unit %-8s %6d cells, %.1f%% inside its region" $unit [llength $insts] \
+            [expr {100.0 * $inside / [llength $insts]}]]
+        if {$unit in $unit_regions} {
+            set region [odb::dbRegion_create $block $unit]
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+            set group [odb::dbGroup_create $region $unit]
+            foreach inst $insts {
+                if {![info exists boundary($inst)]} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+}
+
+# Overflowing edges in a global-route congestion report. The router writes
+# the file only when there is overflow, and the stage deletes it first.
+proc overflow_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
 }
 
 # Every supply pin of every instance is on a net of its own kind. The grid

@@ -9,6 +9,7 @@ set_dont_use $sizing_dont_use
 
 # GLOBAL ROUTE
 file mkdir $build/reports
+file delete $build/reports/congestion.rpt $build/reports/congestion_repaired.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # TIMING REPAIR
@@ -31,6 +32,9 @@ check_supply_pins
 # with a little overflow there, which the detailed router clears. The count
 # is in the log and the congestion report.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repaired.rpt
+
+puts "global route overflow markers: [overflow_markers $build/reports/congestion.rpt] at first,\
+    [overflow_markers $build/reports/congestion_repaired.rpt] after repair"
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -8,6 +8,11 @@ set_dont_use $sizing_dont_use
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
+# UNIT REGIONS
+if {[llength $unit_prefixes]} {
+    unit_regions
+}
+
 # SCAN CHAINS
 # The scan inputs are open until here, so the constraints are checked once
 # the chains are stitched.

@@ -14,6 +14,14 @@ global_connect
 check_supply_pins
 
 # DETAILED ROUTE
+# A level may require a global route without overflow (route_after_clean_grt)
+# before the detailed router starts.
+if {$route_after_clean_grt} {
+    set markers [overflow_markers $build/reports/congestion_repaired.rpt]
+    if {$markers > 0} {
+        error "global route left $markers overflowing edges"
+    }
+}
 file mkdir $build/reports
 # A level may bound the router's iterations (route_end_iter), so that a
 # first pass ends in a known time and its markers are counted, not mended.

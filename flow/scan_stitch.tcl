@@ -137,6 +137,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set net [output_net $cell QN]
         }
         set cells [concat $cells $tail]
+
+        # The scan output's budget counts from clk, so the tail's last flop
+        # reaches it through a second latch on the tail's own clock.
+        set last [lindex $tail end]
+        set terminal [odb::dbInst_create $chip_block $lockup_master scan_lockup_${chain}_out]
+        [$terminal findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$terminal findITerm D] connect $net
+        set net [odb::dbNet_create $chip_block scan_lockup_${chain}_out_q]
+        [$terminal findITerm Q] connect $net
+        place_beside $terminal $last
     }
 
     set out_net [[$chip_block findBTerm "scan_out\[$chain\]"] getNet]

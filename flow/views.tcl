@@ -13,11 +13,12 @@ if {$view eq "lef"} {
 
 # TIMING VIEW
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output. The mode pins are left free, so that the view
-# holds the scan paths for the top's shift mode as well as the functional
-# ones.
+# corner's clock-to-output. The mode pins are left free, and the scan
+# inputs' false path of the functional constraints is dropped, so that the
+# view holds the scan paths for shift mode as well as the functional ones.
 set ::clock_tree_built 1
 load_stage 6_final [list $view]
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -from [get_ports scan_in*]
 read_spef $build/6_final.spef
 write_timing_model -library_name ${block}_$view -cell_name $block $build/views/${block}_$view.lib

@@ -33,7 +33,7 @@ proc is_tap {master} {
 # The specification's figures for each level
 set targets [dict create \
     plb_sweep {signal_top M6 supply_top M6 utilization 0.56 aspect 1.4 port_band 10.0} \
-    plb_top {signal_top M7 supply_top M9 spine_width 100 channel 10.0 column_gap 8.0}]
+    plb_top {signal_top M7 supply_top M9 channel 10.0 column_gap 8.0 facing_registers 40.0}]
 set target [dict get $targets $block]
 set chain_flops 300
 set chain_limit 350
@@ -417,20 +417,26 @@ if {$block eq "plb_top"} {
             [format "u_sweep$south south of u_sweep$north, %.2f um apart" $gap]
     }
     # Outline: the die is the two partition columns, the spine between them
-    # and the channels, so it follows from the partition's outline, the
-    # spine's width and the channels. The spine is the span of its SRAMs.
-    set spine_x0 1e9
-    set spine_x1 -1e9
+    # and the channels. The spine is as wide as a bank row (four banks, two
+    # channels between facing pin edges and the halos) and a port band on
+    # each side, and no SRAM stands in a port band.
+    set bank_width [lindex [macro_size [find_macro *u_bank0*]] 0]
+    set derived_spine [expr {2 * $port_band + 4 * $bank_width + 2 * $pair_channel + 4 * $macro_halo}]
+    set spine_x0 [expr {[lindex $bounds(0) 2] + 2 * $macro_halo}]
+    set spine_x1 [expr {[lindex $bounds(2) 0] - 2 * $macro_halo}]
+    set spine_width [expr {$spine_x1 - $spine_x0}]
+    check [expr {abs($spine_width - $derived_spine) <= 0.5}] \
+        [format "spine %.1f um wide, derived %.1f um from the bank row and the port bands" $spine_width $derived_spine]
+    set in_band {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] ni $blackboxes} {
             lassign [macro_box $inst] x0 y0 x1 y1
-            set spine_x0 [expr {min($spine_x0, $x0)}]
-            set spine_x1 [expr {max($spine_x1, $x1)}]
+            if {$x0 < $spine_x0 + $port_band || $x1 > $spine_x1 - $port_band} {
+                lappend in_band [$inst getName]
+            }
         }
     }
-    set spine_width [expr {$spine_x1 - $spine_x0}]
-    check [expr {abs($spine_width - [dict get $target spine_width]) <= 0.1 * [dict get $target spine_width]}] \
-        [format "spine %.1f um wide" $spine_width]
+    check [expr {![llength $in_band]}] "no SRAM in a $port_band um port band ($in_band)"
     set west_channel [expr {[lindex $bounds(0) 0] - [microns [$die xMin]]}]
     set spine_west_channel [expr {$spine_x0 - [lindex $bounds(0) 2]}]
     set spine_east_channel [expr {[lindex $bounds(2) 0] - $spine_x1}]
@@ -442,15 +448,37 @@ if {$block eq "plb_top"} {
         check [expr {$channel <= [dict get $target channel]}] [format "%s channel %.2f um" [string map {_ " "} $side] $channel]
     }
     lassign [macro_size $part(0)] partition_width partition_height
-    set expected_width [expr {2 * $partition_width + [dict get $target spine_width] + \
+    set expected_width [expr {2 * $partition_width + $derived_spine + \
         $west_channel + $spine_west_channel + $spine_east_channel + $east_channel}]
     set expected_height [expr {2 * $partition_height + [dict get $target column_gap] + $south_channel + $north_channel}]
     set die_width [microns [$die dx]]
     set die_height [microns [$die dy]]
-    check [expr {abs($die_width - $expected_width) <= 0.1 * [dict get $target spine_width] && \
-        abs($die_height - $expected_height) <= 0.5}] \
+    check [expr {abs($die_width - $expected_width) <= 0.5 && abs($die_height - $expected_height) <= 0.5}] \
         [format "die %.1f x %.1f um against %.1f x %.1f um from the partitions, spine and channels" \
             $die_width $die_height $expected_width $expected_height]
+
+    # The top's registers at each partition pin stand within the plan's
+    # distance of the partition's edge.
+    set far {}
+    set facing 0
+    foreach index {0 1 2 3} {
+        set edge [expr {$index < 2 ? [lindex $bounds($index) 2] : [lindex $bounds($index) 0]}]
+        foreach {iterm cells} [block_boundary_cells $part($index)] {
+            foreach inst $cells {
+                if {![is_register [$inst getMaster]]} {
+                    continue
+                }
+                incr facing
+                lassign [macro_box $inst] x0 y0 x1 y1
+                set distance [expr {max(abs($x0 - $edge), abs($x1 - $edge))}]
+                if {$distance > [dict get $target facing_registers]} {
+                    lappend far [format "%s %.1f" [$inst getName] $distance]
+                }
+            }
+        }
+    }
+    check [expr {$facing > 0 && ![llength $far]}] [format "%d partition-facing registers within %.0f um of their partition (%d further: %s)" \
+        $facing [dict get $target facing_registers] [llength $far] [lrange $far 0 3]]
 
     # Pins: stream in, register port and test pins south, list out north
     set wrong {}

@@ -53,8 +53,8 @@ reason = "the register port's address is a byte address of 32-bit registers, so 
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_27"]
-reason = "DLLx1 lockup latch between the clk chain and the cfg_clk flops that end it, both clocked by one tester clock in shift mode"
+names = ["scan_lockup_27", "scan_lockup_27_out"]
+reason = "DLLx1 lockup latches of the last chain: one on clk between the clk flops and the cfg_clk flops that end the chain, one on cfg_clk between those flops and scan_out[27], whose budget counts from clk; both clocks come from one tester clock in shift mode"
 
 # CLOCK CROSSINGS
 [[crossing]]

@@ -29,21 +29,29 @@ set keep_registers {part_rst_n part_bist_start}
 # paths (top-5a's placement missed by 94 ps on them), which no sign-off mode
 # times at the clock's period.
 set flow_free_ports {mbist_en}
+# The scan inputs' paths are timed in the stages with the functional input
+# delays, so that hold repair sees them (top-5d missed shift hold by 133 ps
+# at scan_in[13]).
+set flow_timed_scan_inputs 1
 
 # FLOORPLAN
-# The spine is sized for 63% of its own cells and SRAMs at the start, which
-# makes it about 108 um wide. At 68% (100 um) the free rows between its SRAMs
-# could not hold the logic at the placement density, and the merger spilled
-# into the gaps between the partitions.
-set utilization 0.63
+# The spine is as wide as a bank row and two port bands. Its units are sized
+# from their cells at the floorplan, which already hold the scan flops, times
+# the growth that the tree and the repairs gave on top-5 (7,100 um2 placed
+# against 5,600 um2 at the floorplan).
 set core_margin 1.08
 set column_gap 8.1                     ;# between the two partitions of a column
 set macro_halo 2.0                     ;# also the channel between partition and spine
+set port_band 12.0                     ;# along each partition edge, no SRAM in it
+set pair_channel 20.0                  ;# between the pin edges of two facing banks
 set south_band 8.0                     ;# binning registers under the staging buffer
-set crossbar_height 10.0               ;# between the sorted store's two rows
-set north_band 8.0                     ;# merger, under the list pins
+set crossbar_min 12.0
 set pin_keepout 3.0
 set pin_keepout_density 50
+set unit_prefixes {merge {u_merge*} store {u_store* u_bank*} sort {u_sort* u_stage* u_cell*}}
+set unit_growth 1.3
+set region_density 0.60
+set unit_regions {}
 
 # PINS
 set pin_layer M5
@@ -62,19 +70,17 @@ set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10                    ;# ps
 set hold_margin 10                     ;# ps, for the 5% OCV and the flat-timing spread
-# The merger's next-beat and output gates take list_ready late, and their
-# clock arrives about 290 ps ahead of the registers' (top-5b).
-set skew_clock_gates 1
+# Each partition's clock pin is fed by a trunk of its own, from the clk pin
+# along the south band and up the port band beside the partition.
+set tap_spacing 100.0                  ;# um between trunk buffers
+set tap_south_offset 3.0               ;# um above the clk pin
+set tap_band_offset 6.0                ;# um from the partition edge
+set tap_delay_cell BUFx2_ASAP7_75t_L
+set tap_tolerance 8.0                  ;# ps
 # Scan inputs that hold repair leaves (top-5c: u_merge.skid_eop_reg/SI at
 # -101 ps after global route) get buffers of their own.
 set repair_scan_hold 1
-# cfg_clk's registers get clk's mean latency, since shift mode times the two
-# clocks together from one tester clock.
-set balanced_clocks {cfg_clk}
 
 # DETAILED ROUTE
-# The first pass stops after a few iterations (top-4's five took 2 h 10 min,
-# and left 25,202, 6,677, 5,393, 1,628 and 1,359 markers), so that two
-# sign-off runs follow in the same session. The markers left are counted and
-# listed, not mended.
-set route_end_iter 2
+# The detailed router starts only from a global route without overflow.
+set route_after_clean_grt 1

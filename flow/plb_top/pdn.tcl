@@ -38,6 +38,16 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 
 # SRAMS
 # Their supply pins are M4 stripes, joined by the M5 straps that cross them.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64} \
-    -halo [lrepeat 4 $macro_halo]
+# The narrow cell-table register files, which the core's straps crossed only
+# twice (top-5's worst drop), get M5 straps five times as dense with M6
+# straps above them. The other SRAMs keep the core's straps, whose tracks
+# the crossbar needs over the banks.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x256} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+define_pdn_grid -name register_file -macro -cells {fakeregfile_128x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_file -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+add_pdn_connect -grid register_file -layers {M6 M7} -cut_pitch {0.34 0.08}
