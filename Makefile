@@ -91,7 +91,7 @@ build/$(1)/3_1_place.odb: build/$(1)/stamps/place
 	$$(call openroad_stage,$(1),place)
 
 build/$(1)/stamps/cts: build/$(1)/3_1_place.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/cts.tcl)
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/cts.tcl flow/$(1)/clock.tcl)
 
 build/$(1)/4_1_cts.odb: build/$(1)/stamps/cts
 	$$(call openroad_stage,$(1),cts)
@@ -109,7 +109,7 @@ build/$(1)/5_2_route.odb: build/$(1)/stamps/route
 	$$(call openroad_stage,$(1),route)
 
 build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl)
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl flow/$(1)/eco.tcl)
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),eco)
@@ -147,9 +147,9 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/klayout.lyt $$($(1)_GD
 	    build/$(1)/6_final.tmp.gds $$(KIT_GDS) >> build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; })
 	@mv build/$(1)/6_final.tmp.gds $$@
 
-# The BIST and scan map, from the placed and stitched database
-build/$(1)/bist_scan_map.txt: build/$(1)/3_1_place.odb scripts/scan_map.tcl
-	@BLOCK=$(1) BUILD=build/$(1) STAGE=3_1_place $$(OPENROAD) scripts/scan_map.tcl > build/$(1)/logs/scan_map.log 2>&1 \
+# The BIST and scan map, from the final database and the mode constraints
+build/$(1)/bist_scan_map.txt: build/$(1)/6_final.odb scripts/scan_map.tcl $$(wildcard constraints/$(1).*.sdc)
+	@BLOCK=$(1) BUILD=build/$(1) STAGE=6_final $$(OPENROAD) scripts/scan_map.tcl > build/$(1)/logs/scan_map.log 2>&1 \
 	    || { tail -20 build/$(1)/logs/scan_map.log; exit 1; }
 
 $(1)-image: build/$(1)/3_1_place.png
@@ -194,10 +194,6 @@ plb_top_BLOCK_GDS = build/plb_sweep/6_final.gds
 plb_sweep_GDS_EMPTY = $(GDS_EMPTY)
 plb_top_GDS_EMPTY = $(GDS_EMPTY)|plb_sweep
 
-# The top's ECO routes every wire again, which takes longer than its
-# detailed route, so its final database comes from the detailed route
-# until its route converges faster.
-plb_top_FINAL_DEFAULT = 5_2_route
 
 $(eval $(call level_rules,plb_sweep))
 $(eval $(call level_rules,plb_top))
@@ -229,23 +225,7 @@ endef
 $(eval $(call view_rules,plb_sweep))
 $(eval $(call view_rules,plb_top))
 
-# HAND-OFF
-# What chip integration takes of each level, gathered in build/handoff: GDS,
-# LEF, Liberty at each corner, the final netlist, SPEF and the SDC of each
-# mode, with the BIST and scan map.
-HANDOFF_LEVELS = plb_sweep plb_top
-.PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-gds $(level)-views $(level)-map)
-	@for level in $(HANDOFF_LEVELS); do \
-	    dir=build/handoff/$$level; rm -rf $$dir; mkdir -p $$dir; \
-	    cp build/$$level/6_final.gds $$dir/$$level.gds; \
-	    cp build/$$level/6_final.v $$dir/$$level.v; \
-	    cp build/$$level/6_final.spef $$dir/$$level.spef; \
-	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$dir/; \
-	    cp constraints/$$level.*.sdc build/$$level/bist_scan_map.txt $$dir/; \
-	    (cd $$dir && sha256sum * > SHA256SUMS); \
-	    echo "$$dir: $$(ls $$dir | wc -l) files"; \
-	done
+include mk/handoff.mk
 
 # CHECKS
 # The check must fail on each deliberately wrong setting, on the item that
@@ -284,8 +264,8 @@ bumps: build/plb_top/2_2_pdn.odb scripts/bump_sources.tcl
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command at each level,
 # the hand-off views, then the project's own checks. Every part runs, and any failure fails it.
-SIGNOFF_OWN = scan-sim-plb_sweep scan-sim-plb_top xcheck-plb_top targets flat-timing \
-    test-scan-sim test-xcheck test-targets test-flat-timing
+SIGNOFF_OWN = scan-sim-plb_sweep scan-sim-plb_top xcheck-plb_sweep xcheck-plb_top targets flat-timing \
+    test-scan-sim test-xcheck test-targets test-flat-timing test-handoff
 
 signoff:
 	@status=0; \
