@@ -227,6 +227,54 @@ at once. ``PASS_CYCLES``, ``PAIRS``, ``WLOAD_MAX`` and ``STATUS`` bits 7:4 and
 that meets that cycle returns either all old or all new values of a register,
 and which is free.
 
+List stream order
+-----------------
+
+A pass leaves the list stream as its slot map, its lists and one end-of-pass
+beat, in that order. Each partition writes its lists into its own list buffer
+in sweep order. The merger forwards whole lists and takes the partitions in
+round-robin order among those that hold a list. When a partition's list is
+ready depends on its sweep, which no port shows, so the interleaving of lists
+from different partitions is free. The rest of the order is fixed.
+
+A list belongs to the partition whose home rows hold its first held particle
+h0, which is partition z / 2 for the cell (x, y, z) of sorted index h0. The
+list's set is h0 to h0 + n - 1 from its SET token, all in one home row, and
+xa is the x of the cell of h0. Tokens, list words and the stream of a set are
+the specification's (List encoding, and Sweep, Stream).
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - rule
+   * - beats of a pass
+     - Every slot-map beat, in slot order, comes before the first list beat.
+       The end-of-pass beat follows every list of the pass and is its last
+       beat.
+   * - words in a beat
+     - A beat carries words of one list only. A list starts in bits 63:0, and
+       a list of an odd number of words ends with a null word in bits 127:64.
+   * - beats of a list
+     - The beats of a list follow one another, with no beat of another list
+       between them.
+   * - lists of one partition
+     - Lists leave in the partition's sweep order, so h0 never decreases from
+       one list of a partition to its next.
+   * - lists of one set
+     - A set whose tokens need more than 32 words leaves as several lists,
+       each led by the same SET token, one after another among its
+       partition's lists. Every list of the set but the last holds exactly 32
+       words.
+   * - tokens of one set
+     - HIT tokens follow the set's stream across all its lists: slots R0 to R4
+       in turn, in each slot the cells from xa (R0) or xa - 1 (R1 to R4)
+       upward modulo 8, and in each cell the sorted indices upward.
+   * - lists of different partitions
+     - Free. Whole lists of different partitions may interleave in any order.
+   * - time between beats
+     - Free. ``list_valid`` may be low between any two beats.
+
 Where requests meet
 -------------------
 
@@ -246,6 +294,9 @@ Where requests meet
    * - two partitions read one bank in one cycle
      - round-robin by bank; the loser waits one cycle; both ranges arrive
        whole and in order, only later
+   * - lists of several partitions ready together
+     - whole lists, the partitions taken in round-robin order; which list
+       leaves first is free, as List stream order says
    * - list back-pressure
      - the merger holds its beat, the partitions' list buffers fill, and the
        sweep stalls; no word is lost or repeated

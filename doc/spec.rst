@@ -482,10 +482,12 @@ Reference model and canonical form
 ----------------------------------
 
 The reference model gives, for a pass, the slot map bit for bit, the pair set,
-and the end-of-pass beat bit for bit. The order of lists and which set a pair
-is listed under are left to the implementation, so the list beats are
-compared in canonical form: the decoded pairs (i, j) with i the held
-particle, as a set in which no pair may appear twice.
+and the end-of-pass beat bit for bit. Which set a pair is listed under and
+how the lists of different partitions interleave are left to the
+implementation, so the pairs are compared in canonical form: the decoded
+pairs (i, j) with i the held particle, as a set in which no pair may appear
+twice. The order that the list stream does fix is given in the interface
+document (List stream order), and the bench checks it separately.
 
 Register port and crossing
 --------------------------
@@ -652,13 +654,59 @@ column with their pins toward the lanes, and the list buffer sits in the
 outer half beside the encoder. Every SRAM is placed with its pins on the M4
 tracks and the M5 tracks above them.
 
-plb_top. The spine holds 5,681 um2 of cells and 11,766 um2 of macros. At 63%
-it is 110.3 um wide; at 100 um the merger's cells spilled into the gaps
-between partitions. The two partitions of a column are 8.05 um apart and each
-column is 4 um from the spine, so the channels are within the 10 um limit.
-The core is 293.33 x 251.10 um at (1.08, 1.08) um, and the die
-295.49 x 253.26 um. The plan's first estimate of 265 x 235 um assumed
-smaller partitions and a 100 um spine.
+plb_top. The top's own logic is about 36,000 cells (35,534 and 5,020 um2 at
+synthesis), not the plan's 16,000. The merger takes 11,100 of them, because
+it holds a 12-word FIFO for each partition (48 entries of 65 bits, each
+entry behind its own clock gate), so that it can pack two words a beat from
+the partition it serves while the others keep writing. The sorted store and
+crossbar take 9,700 cells with the bank wrappers, and the sort units with the staging and cell-table wrappers 14,600 (figures from a synthesis of the same RTL with its hierarchy kept).
+
+The spine is as wide as a bank row plus a port band on each side. A bank row
+is four 16.72 um banks in two facing pairs, with 20 um between the pin edges
+of a pair and 2 um halos, 114.9 um in all. The two 12 um port bands hold the
+top's register at each partition pin, placed beside the pin, and no SRAM.
+That makes the spine 138.9 um, the core 321.89 x 251.10 um at
+(1.08, 1.08) um and the die 324.05 x 253.26 um. The two partitions of a
+column are 8.05 um apart and each column is 4 um from the spine, so the
+channels are within the 10 um limit.
+
+From south to north the spine holds an 8 um binning band, the staging
+buffer's two macros with their pins facing across the sort logic (the cell
+table's two register files stand one above the other in the middle of that
+channel, each facing one staging macro), the first bank row, the crossbar
+band, the second bank row and the merger under the list pins. The height
+above the staging buffer goes to the crossbar and the merger in proportion
+to their cells (20.7 um and 48.3 um).
+
+.. list-table:: Unit regions at the floorplan (cells with scan flops, times
+   1.3 for the tree and repairs)
+   :header-rows: 1
+
+   * - unit
+     - rows
+     - cells
+     - free area
+     - density
+   * - sort units
+     - 1.1 to 95.1 um
+     - 1,637 um2
+     - 5,580 um2
+     - 38%
+   * - sorted store
+     - 95.1 to 203.9 um
+     - 999 um2
+     - 7,487 um2
+     - 17%
+   * - merger
+     - 203.9 to 252.2 um
+     - 2,233 um2
+     - 6,709 um2
+     - 43%
+
+The floorplan stops if a region would be fuller than 60%. The regions are
+measured after global placement, not enforced, since placement with region
+constraints diverged (GPL-0305) or could not legalize (DPL-0017) on this
+design.
 
 Partition budgets. Every plb_sweep port is registered at its pin, so a path
 across the edge runs from a register on one side to a register on the other.
@@ -706,3 +754,42 @@ Clocks and modes
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in every
 mode. Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 The fakeram macros have a typical view only and carry a 10% derate.
+
+Top clock structure
+-------------------
+
+clk enters at the middle of the top's south edge. The top's flops, clock
+gates and SRAMs share one register tree, and each partition's clk pin has a
+trunk of its own. Before the tree is built each clock gate is moved to the
+middle of the registers it clocks, and the SRAM and partition clock pins are
+taken off the net. The tree builder balances gated and free branches to the
+same number of levels, and each SRAM clock pin then goes on the nearest
+ungated leaf.
+
+A partition's registers see its clk pin's arrival plus its own insertion
+delay, which its slow view gives as 170.7 to 203.1 ps (mean 186.9 ps). Its
+trunk therefore has to deliver the clock that much earlier than the top's
+registers get it: the tap target is the top's mean register latency less
+186.9 ps at SS. The trunk runs from the clk pin along the south band and up
+the port band beside the partition, with a BUFx12 every 70 um, and delay
+buffers near the pin bring its arrival within 8 ps of the target.
+
+The flow reports each group's latency at SS after the tree and after global
+route, and scripts/clock_latency.tcl reports it on the final database. The
+targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - partition tap error, arrival against target at SS
+     - 10 ps at most
+   * - spread of the top's register latencies at SS (max - min)
+     - 120 ps at most
+   * - SRAM clock pins
+     - within the register latency range
+   * - hold buffers placed at the top, tree and global route together
+     - 3,000 at most
+
+cfg_clk has its own tree.
