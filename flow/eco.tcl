@@ -9,6 +9,19 @@ set_dont_use $sizing_dont_use
 set chip_block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# SPEF NAMES
+# The timer reads a SPEF node of a net named like an instance as a pin of
+# that instance, and drops it (STA-1652 on the top's SRAM clock and trunk
+# nets). Such nets get a suffix.
+set renamed 0
+foreach net [$chip_block getNets] {
+    if {[$chip_block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # REPAIR AND ROUTE
 # Each level has its own ECO.
 source flow/$block/eco.tcl

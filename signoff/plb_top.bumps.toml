@@ -401,6 +401,38 @@ sources.VDD = [
     ["M9", 257.640, 203.000],
     ["M9", 257.640, 205.000],
     ["M9", 257.640, 207.000],
+    ["M9", 307.640, 43.000],
+    ["M9", 307.640, 45.000],
+    ["M9", 307.640, 47.000],
+    ["M9", 307.640, 49.000],
+    ["M9", 307.640, 51.000],
+    ["M9", 307.640, 53.000],
+    ["M9", 307.640, 55.000],
+    ["M9", 307.640, 57.000],
+    ["M9", 307.640, 93.000],
+    ["M9", 307.640, 95.000],
+    ["M9", 307.640, 97.000],
+    ["M9", 307.640, 99.000],
+    ["M9", 307.640, 101.000],
+    ["M9", 307.640, 103.000],
+    ["M9", 307.640, 105.000],
+    ["M9", 307.640, 107.000],
+    ["M9", 307.640, 143.000],
+    ["M9", 307.640, 145.000],
+    ["M9", 307.640, 147.000],
+    ["M9", 307.640, 149.000],
+    ["M9", 307.640, 151.000],
+    ["M9", 307.640, 153.000],
+    ["M9", 307.640, 155.000],
+    ["M9", 307.640, 157.000],
+    ["M9", 307.640, 193.000],
+    ["M9", 307.640, 195.000],
+    ["M9", 307.640, 197.000],
+    ["M9", 307.640, 199.000],
+    ["M9", 307.640, 201.000],
+    ["M9", 307.640, 203.000],
+    ["M9", 307.640, 205.000],
+    ["M9", 307.640, 207.000],
 ]
 sources.VSS = [
     ["M9", 56.080, 18.000],
@@ -603,6 +635,46 @@ sources.VSS = [
     ["M9", 256.080, 228.000],
     ["M9", 256.080, 230.000],
     ["M9", 256.080, 232.000],
+    ["M9", 306.080, 18.000],
+    ["M9", 306.080, 20.000],
+    ["M9", 306.080, 22.000],
+    ["M9", 306.080, 24.000],
+    ["M9", 306.080, 26.000],
+    ["M9", 306.080, 28.000],
+    ["M9", 306.080, 30.000],
+    ["M9", 306.080, 32.000],
+    ["M9", 306.080, 68.000],
+    ["M9", 306.080, 70.000],
+    ["M9", 306.080, 72.000],
+    ["M9", 306.080, 74.000],
+    ["M9", 306.080, 76.000],
+    ["M9", 306.080, 78.000],
+    ["M9", 306.080, 80.000],
+    ["M9", 306.080, 82.000],
+    ["M9", 306.080, 118.000],
+    ["M9", 306.080, 120.000],
+    ["M9", 306.080, 122.000],
+    ["M9", 306.080, 124.000],
+    ["M9", 306.080, 126.000],
+    ["M9", 306.080, 128.000],
+    ["M9", 306.080, 130.000],
+    ["M9", 306.080, 132.000],
+    ["M9", 306.080, 168.000],
+    ["M9", 306.080, 170.000],
+    ["M9", 306.080, 172.000],
+    ["M9", 306.080, 174.000],
+    ["M9", 306.080, 176.000],
+    ["M9", 306.080, 178.000],
+    ["M9", 306.080, 180.000],
+    ["M9", 306.080, 182.000],
+    ["M9", 306.080, 218.000],
+    ["M9", 306.080, 220.000],
+    ["M9", 306.080, 222.000],
+    ["M9", 306.080, 224.000],
+    ["M9", 306.080, 226.000],
+    ["M9", 306.080, 228.000],
+    ["M9", 306.080, 230.000],
+    ["M9", 306.080, 232.000],
     ["M9", 31.080, 43.000],
     ["M9", 31.080, 45.000],
     ["M9", 31.080, 47.000],
