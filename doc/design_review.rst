@@ -152,3 +152,187 @@ are named by their plusargs (``test=NAME``).
      - test=mode (shift with random scan input, then func); the scanned
        netlists run the bench in signoff gatesim, the partition's from
        three random starts and all ones
+
+Closure review
+--------------
+
+The top's floorplan and clock structure were changed for closure after
+top-5d (spine width, port bands, SRAM positions, unit regions, the clock's
+register tree and partition trunks). Each change was read against the
+requirements and the plan by a reviewer with no part in it, who had only
+those and a description of the change. The reviews came after the first
+trial placement of the new floorplan and before the first clock-tree run.
+The rows R-1 to R-9 are the closure items; F- and C- rows are the two
+reviews' findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R-1
+     - SRAMs stood 4 um from the partitions' pin edges and covered 75 to 90%
+       of them, so the partitions' M4 pins had to climb over an SRAM or run
+       along a 2 um halo.
+     - high
+     - A 12 um port band along each partition edge holds no SRAM; the
+       top's register at each partition pin is placed beside the pin.
+     - make plb_top-check on top-6 (no SRAM in a port band; 1,372
+       partition-facing registers, 84 of them further than 40 um, see F-1)
+   * - R-2
+     - The merger had an 8 to 20 um band and the crossbar 10 um, and the
+       router's markers gathered there.
+     - high
+     - Each unit's region is sized from its cells at the floorplan, times
+       1.3, and the floorplan stops above 60%. The spine width is derived
+       from the bank row and the port bands (138.9 um) and the floorplan
+       check holds it. Region constraints in placement diverged (GPL-0305)
+       or did not legalize (DPL-0017), so the regions are measured, not
+       enforced: store 93.1%, merger 91.1%, sort 68.7% of cells inside.
+     - top-6 floorplan and placement logs (runs/top-closure.rst)
+   * - R-3
+     - The top's clock tree was the builder's own: register clocks 255 to
+       620 ps after the clk pin, clock gates on the macro tree, 4,662 hold
+       buffers, and a 20-buffer chain for cfg_clk.
+     - high
+     - flow/plb_top/clock.tcl: gates moved to their registers, one
+       balanced register tree, an own buffer for each SRAM beside its
+       nearest free leaf, a trunk for each partition tuned to lead the
+       registers by the partition's insertion delay. Targets in the
+       specification (Top clock structure). Tap error and register spread
+       are not met yet (see runs/top-closure.rst).
+     - scripts/clock_latency.tcl on top-6b's final database: register
+       spread 174.3 ps, partitions about 30 ps early at SS and FF
+   * - R-4
+     - cfg_clk's delay chain stood in for causes that shift mode times
+       without need.
+     - medium
+     - Every cfg_clk and clk path of shift mode listed with its cause in
+       runs/shift-clock-paths.rst. Scan flops' D checks are disabled in
+       shift mode (no D input is captured while scan_en is high), and a
+       second lockup latch on cfg_clk ends the last chain. The chain is
+       gone.
+     - runs/shift-clock-paths.rst (top-5d database); top-6b's sign-off
+       meets shift setup and hold, and its scan shift passes 84 chains
+       through the new latch
+   * - R-5
+     - The merger's output gate was delayed by nine buffers to meet its
+       enable, which made list_data 179 ps late against the other ports.
+     - medium
+     - Gate skew is no longer used; every gate is placed with its
+       registers and balanced by the tree.
+     - top-6b sign-off: port skew 79.3 ps at SS, down from 179.2 ps, still
+       over 46.9 ps. Open.
+   * - R-6
+     - Detailed routing started from 24,714 markers and stopped after three
+       bounded iterations.
+     - high
+     - The route stage starts only from a global route with no
+       overflowing edge (route_after_clean_grt), routes to the router's
+       end, and the top has an ECO stage of its own (flow/plb_top/eco.tcl)
+       that reroutes only the nets it changed.
+     - top-6a and top-6b global routes: no overflow, M3 at 36% and 35%;
+       top-6b's detailed route and both ECO rounds ended with no marker
+   * - R-7
+     - The top read 2.60% and 2.53% at u_cell1.u_ram against 2.5%.
+     - medium
+     - The cell-table register files get M5 straps at 1.08 um and M6 at
+       2.7 um of their own.
+     - top-6b: signoff ir 3.42% VDD and 3.26% VSS, worse than before; make
+       targets 3.81% and 3.43% with the partition. Open.
+   * - R-8
+     - The clock and ECO steps lived only in common files.
+     - low
+     - flow/LEVEL/clock.tcl and flow/LEVEL/eco.tcl hold each level's own
+       steps; the partition's are its earlier steps unchanged.
+     - the partition's stages restamped unchanged; the top's stages
+   * - R-9
+     - The sorted store's walk index missed setup by 50.3 ps in top-5d.
+     - medium
+     - No RTL change: the placed top still missed it (-133.9 ps), but the
+       tree's and the global route's repair met it, and top-6b's sign-off
+       meets setup in every mode (+0.8 ps), so the freeze holds. A
+       registered-grant version of the store, with the same cycles at the
+       ports, was prepared and checked against the bench and is not used.
+     - top-6b sign-off slack
+   * - F-1
+     - Registers that feed all four partitions cannot stand within 40 um
+       of both columns.
+     - high
+     - Open. One copy per partition needs an RTL change (the frozen RTL
+       has one register per setting). The floorplan check lists them (84
+       registers at 90 to 93 um).
+     - make plb_top-check (fails on this item)
+   * - F-2
+     - The sort channels beside the cell tables may be over 60% full.
+     - high
+     - Measured, not changed: the sort units spread into the store region
+       (68.7% of their cells inside their own) and the scatter loop met
+       setup after the tree's repair in top-6b.
+     - top-6b placement and clock-tree logs
+   * - F-4
+     - The crossbar band was sized by area, not by wire count.
+     - high
+     - The global route is the measure: no overflow, M4 at 20% and M6 at
+       13% over the die.
+     - top-6a global route
+   * - F-5
+     - The merger's 48 FIFO entries repeat the partitions' list buffers.
+     - medium
+     - Kept: a change of the merger is a change of function after freeze.
+       The size is corrected in the specification.
+     - specification, Floorplan and budgets
+   * - F-6
+     - The die grew to 324.1 x 253.3 um.
+     - medium
+     - Written with its derivation in the specification.
+     - floorplan check (die against partitions, spine and channels)
+   * - F-7
+     - Dense straps over every SRAM take the crossbar's tracks.
+     - medium
+     - Dense straps over the two cell-table register files only.
+     - top-6b power grid
+   * - F-9
+     - The window-load legs cross the spine in one cycle each.
+     - medium
+     - No repeater stage was added; the bench round trip stays 5 cycles
+       against 8.
+     - FIGURE window_load_cycles; sign-off slack
+   * - C-1
+     - The north trunks may be later than their target with no buffer to
+       take out.
+     - high
+     - Shown: top-6b's north trunks arrive 30 ps after the target with
+       three buffers. Open.
+     - top-6b clock-tree log
+   * - C-2
+     - The tap is tuned at SS only, so the partitions run early at FF.
+     - high
+     - Open; the final database's latency report gives both corners.
+     - scripts/clock_latency.tcl at SS and FF
+   * - C-3
+     - Without common-path pessimism removal, OCV costs every path.
+     - high
+     - The timer removes reconvergence pessimism by default
+       (sta::crpr_enabled reads 1 in the flow's OpenROAD); the sign-off
+       command's setting was not read.
+     - the flow's timer setting
+   * - C-4
+     - SRAM clocks inherited from leaves need hold cells on every input.
+     - high
+     - Each SRAM now has its own buffer on a leaf's input net. Hold
+       repair is still large: 5,928 hold buffers at the tree, 6,510 after
+       global route and 6,898 in the final database, against 7,954 in
+       top-5d's and the specification's 3,000. Open.
+     - HB cells counted in each stage's database of top-6b
+   * - C-10
+     - In capture, cfg_clk ahead of clk makes the crossing flops race.
+     - medium
+     - Open: no sign-off mode times capture; ATPG must mask capture on
+       the register port's crossing flops. Listed in the integration
+       notes.
+     - none

@@ -8,9 +8,9 @@ streams, a register port, mode pins, 84 scan chains and two supply nets.
 Everything below is given for one copy.
 
 Figures that depend on the layout are marked with the run that made them.
-Run top-5d (commit 27f8d79, against the partition's run route-3) is the
-latest complete layout of the top; its sign-off is not passed (see Open
-items), and each such figure will be taken again from the final layout.
+Run top-6b (against the partition's run route-3) is the top's final layout,
+and every figure of the top's layout below comes from it. Its sign-off has
+not passed (see Open items).
 
 Hand-off files
 --------------
@@ -46,7 +46,7 @@ not written from the database that is handed off.
        mode at SS and FF, with the partition's own port budget
 
 The kit has one extraction rule set, so one SPEF serves SS, TT and FF. It is
-the same extraction that sign-off makes: on top-5d the flow's SPEF and
+the same extraction that sign-off makes: on top-6b the flow's SPEF and
 sign-off's differ only in their date line.
 
 The SDCs source the sign-off command's ``sdc.tcl``, whose
@@ -61,36 +61,37 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - value (top-5d)
+     - value (top-6b)
    * - die
-     - 295.326 x 253.26 um, origin at its lower-left corner
+     - 324.054 x 253.26 um, origin at its lower-left corner
    * - core
-     - (1.08, 1.08) to (294.246, 252.18) um
+     - (1.08, 1.08) to (322.974, 252.18) um
    * - partitions
-     - u_sweep0 and u_sweep1 R0 on the west, u_sweep2 and u_sweep3 MY on the
-       east, each 87.48 x 121.50 um
+     - u_sweep0 at (1.08, 1.104) and u_sweep1 at (1.08, 130.656) um R0 on
+       the west, u_sweep2 and u_sweep3 at x = 235.494 um MY on the east,
+       each 87.48 x 121.50 um, with a 138.9 um spine between the columns
    * - signal pins
      - M5, 0.024 um wide and 0.192 um deep, on the M5 tracks (0.048 um
        pitch, first track 0.012 um from the origin)
    * - supply pins
      - M9 straps, see Power
    * - routing inside
-     - signals M1 to M7, supplies M8 and M9; the LEF obstructs M1 to M9 over
-       the whole block
+     - signals M1 to M7 and supplies M8 and M9. The LEF obstructs M1 to M9
+       from x = 1.08 to 322.974 um over the full height.
 
-.. list-table:: Pin placement, x in um (top-5d)
+.. list-table:: Pin placement, pin centres x in um (top-6b)
    :header-rows: 1
 
    * - edge
      - pins, west to east
    * - south
-     - scan_in 92.32 to 112.24, test_mode, scan_en, mbist_done, mbist_en,
-       mbist_fail, rst_n 112.48 to 113.68, pos_data 113.92 to 144.40,
-       pos_ready, pos_valid, clk 147.66, cfg_clk 152.51, cfg_rst_n,
-       cfg_ack, cfg_addr, cfg_rdata, cfg_req, cfg_wdata, cfg_we 152.80 to
-       176.70, scan_out 176.99 to 200.89
+     - scan_in 94.24 to 118.14, test_mode, scan_en, mbist_done, mbist_en,
+       mbist_fail, rst_n 118.43 to 119.87, pos_data 120.16 to 156.73,
+       pos_ready 157.02, pos_valid 157.31, clk 162.01, cfg_clk 166.00,
+       cfg_rst_n, cfg_ack, cfg_addr, cfg_rdata, cfg_req, cfg_wdata, cfg_we
+       166.38 to 198.25, scan_out 198.64 to 230.51
    * - north
-     - list_data 91.93 to 201.66, list_ready 202.52, list_valid 203.39
+     - list_data 93.90 to 228.01, list_ready 229.07, list_valid 230.12
 
 The south edge faces the particle store and the north edge the force
 pipelines. No chip wire may cross the block, since its own grid fills M8
@@ -108,10 +109,10 @@ Clocks
 
 clk runs at 1.0667 GHz (0.9375 ns) in func and mbist and cfg_clk at 200 MHz,
 asynchronous to clk. In shift both come from one 100 MHz tester clock.
-Inside the block each clock has a tree of its own, and cfg_clk's registers
-are balanced to clk's mean arrival.
+Inside the block each clock has a tree of its own, and the two trees are not
+balanced to each other.
 
-.. list-table:: Insertion delay from the block's pins, ps (top-5d)
+.. list-table:: Insertion delay from the block's pins, ps (top-6b)
    :header-rows: 1
 
    * - clock
@@ -120,43 +121,104 @@ are balanced to clk's mean arrival.
      - Liberty clock-tree arcs, earliest to latest
    * - clk
      - SS
-     - 534.7
-     - 230.7 to 719.0
+     - 382.8
+     - 249.4 to 435.9
    * - clk
      - TT
-     - 400.3
-     - 303.6 to 551.1
+     - 290.8
+     - 199.2 to 364.7
    * - clk
      - FF
-     - 326.2
-     - 246.4 to 476.9
+     - 241.0
+     - 169.3 to 326.1
    * - cfg_clk
      - SS
-     - 502.8
-     - 481.3 to 493.7
+     - 72.9
+     - 55.7 to 61.2
    * - cfg_clk
      - TT
-     - 374.0
-     - 360.1 to 369.5
+     - 52.9
+     - 41.9 to 46.4
    * - cfg_clk
      - FF
-     - 301.8
-     - 291.6 to 299.5
+     - 41.7
+     - 34.0 to 38.0
 
-The mean comes from sign-off's clocks check, which on top-5d also reads a
-skew of 327.1 ps among the block's own registers and 179.2 ps among its port
-registers (46.9 ps allowed, open).
+The mean comes from sign-off's clocks check, which on top-6b also reads a
+skew of 159.8 ps among the block's own registers at SS, and 79.3 ps at SS
+to 87.6 ps at FF among its port registers (46.9 ps allowed, open). The mean
+includes the BUFx4 that the constraints put at each input. The Liberty arcs
+start at the pin, because a timing view is written without a driving cell.
+
+The flow's latency script (``scripts/clock_latency.tcl``) reports each group
+of clock pins on the final database. Its figures read about 7% above sign-off's
+for the same registers, and the port budgets count from sign-off's mean.
+
+.. list-table:: Clock latency by group, min / mean / max in ps (top-6b)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS
+     - FF
+   * - clk, all registers
+     - 8,168
+     - 325.0 / 411.3 / 499.3
+     - 201.9 / 258.3 / 354.9
+   * - clk, ungated registers
+     - 3,989
+     - 325.0 / 397.3 / 499.3
+     - 201.9 / 259.5 / 354.9
+   * - clk, gated registers
+     - 4,179
+     - 382.6 / 424.7 / 467.4
+     - 223.5 / 257.2 / 272.1
+   * - clk, clock gates
+     - 83
+     - 215.5 / 317.9 / 374.0
+     - 135.3 / 196.8 / 218.8
+   * - clk, SRAM clock pins
+     - 14
+     - 350.5 / 398.9 / 508.6
+     - 209.1 / 257.5 / 360.9
+   * - clk, partition clk pins
+     - 4
+     - 186.3 / 196.5 / 206.3
+     - 100.6 / 113.7 / 126.3
+   * - cfg_clk, registers
+     - 90
+     - 77.8 / 78.6 / 80.1
+     - 43.9 / 44.8 / 46.4
 
 The chip's tree must treat each copy's clk pin as a sink whose registers
 lie the mean insertion delay behind it, and balance to that the chip
 registers that drive or capture the block's clk ports. The eight copies need
 no balancing between them except where the chip shares a path among them.
-cfg_clk needs no balancing against clk in func and mbist. In shift, both
-clocks must reach the pins together from the tester clock. On top-5d at FF,
-cfg_clk may lead clk by up to 54.7 ps, and with the two arriving together
-the paths from clk to cfg_clk (the register port's read data,
-``u_regs.hold`` to ``u_regs.cfg_rdata``) miss hold by 28.9 ps. That miss is
-part of the open slack item.
+cfg_clk needs no balancing against clk in func and mbist.
+
+In shift the two clocks need not be balanced either. The shift constraints
+turn off the scan flops' functional D checks, and chain 27 passes a lockup
+latch at each end of its cfg_clk segment. The run record "Shift-mode paths
+between clk and cfg_clk" found these two scan links to be the only paths
+between the clocks once the balance chain was gone (timed on top-5d's
+database). On top-6b sign-off reads them as follows:
+
+.. list-table:: Paths between clk and cfg_clk in shift, slack in ps (top-6b)
+   :header-rows: 1
+
+   * - path
+     - setup, SS / FF
+     - hold, SS / FF
+   * - ``scan_lockup_27`` (clk) to ``u_regs.wdata_q[16]_reg`` (cfg_clk)
+     - 4,387.3 / 4,633.6
+     - 5,459.2 / 5,261.6
+   * - ``u_regs.wdata_q[27]_reg`` (cfg_clk) through ``scan_lockup_27_out``
+       to ``scan_out[27]`` (clk)
+     - 1,143.7 / 1,102.9
+     - 4,829.9 / 4,868.8
+
+cfg_clk may therefore reach its pin up to 1.10 ns after clk or up to
+4.38 ns before it.
 
 Port budgets
 ------------
@@ -197,10 +259,22 @@ the port. test_mode, scan_en and mbist_en are static in every mode.
 The partition was closed against input and output delays of 562.5 ps (func
 and mbist) and 6.0 ns (shift), minimum 0, counted from its own registers'
 mean clock arrival (211.8 ps at SS, route-3). The budget files give what
-the top delivers at its 4 x 375 partition pins. On top-5d the worst are
-+268.2 ps setup at SS (``u_sweep3/win_rsp_data[3]``, func and mbist),
--19.9 ps hold at FF (``u_sweep1/win_bound[90]``, func and mbist) and
--84.5 ps hold at FF in shift (``u_sweep0/scan_in[0]``).
+the top delivers at its 4 x 375 partition pins, and every pin meets its
+budget on top-6b. The top's clock reaches the partitions' clk pins at
+164.1 to 206.3 ps at SS and 89.1 to 126.3 ps at FF.
+
+.. list-table:: Worst partition pin, slack in ps (top-6b)
+   :header-rows: 1
+
+   * - modes
+     - setup at SS
+     - hold at FF
+   * - func, mbist
+     - +309.1 (``u_sweep1/ctl_radius_sq[9]``)
+     - +17.8 (``u_sweep1/lst_data[1]``)
+   * - shift
+     - +5,421.3 (``u_sweep1/scan_out[8]``)
+     - +36.8 (``u_sweep0/scan_in[0]``)
 
 Power
 -----
@@ -208,16 +282,16 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS).
 Its pins are vertical M9 straps, 1.6 um wide, over the full core height.
 Each net has a strap every 25 um, VSS at x = 6.08 + 25k um and VDD 2 um east
-of it at 8.08 + 25k um (centres, 12 of each, top-5d).
+of it at 8.08 + 25k um (centres, 13 of each, top-6b).
 
 The block's grid was analysed with bumps on a 25 um checkerboard, each rail
 on two grids of 50 um pitch offset by half a pitch, as 16 um pads on the M9
-straps (50 VDD and 49 VSS bumps on top-5d, ``signoff/plb_top.bumps.toml``
+straps (54 VDD and 54 VSS bumps on top-6b, ``signoff/plb_top.bumps.toml``
 written by ``scripts/bump_sources.tcl``). The chip must put its bumps at
 that pitch or closer over every copy.
 
 The specification allows 3% static drop a rail from the bumps to any cell of
-a copy, shared as 2.5% in the top and 0.5% in a partition. Any drop above
+a copy, split as 2.5% in the top and 0.5% in a partition. Any drop above
 the bumps, in the chip's grid and the package, is outside the block's share.
 
 .. list-table::
@@ -227,14 +301,17 @@ the bumps, in the chip's grid and the package, is outside the block's share.
      - value
      - run
    * - static drop, top
-     - VDD 2.60%, VSS 2.53% (open)
-     - top-5d
+     - VDD 3.42% at ``u_cell1.u_ram``, VSS 3.26% at ``u_cell0.u_ram`` (open)
+     - top-6b
    * - static drop, partition
      - VDD 0.38%, VSS 0.18%
      - route-3
-   * - power, workload at TT
-     - 214.7 mW a copy, 1.72 W for eight
-     - top-5d
+   * - power of a copy, the top and its four partitions, workload at TT
+     - 214.0 mW, 1.71 W for eight
+     - top-6b (second sign-off run)
+   * - power of a partition, workload at TT
+     - 28.8 mW
+     - route-3
 
 Resets and mode changes
 -----------------------
@@ -309,7 +386,7 @@ for its 3, run March C- at clk speed over all 24 macros together.
 The bench plants a stuck bit in each macro and each 16-bit field, and the
 BIST names every one (test=mbist_stuck).
 
-.. list-table:: MBIST_FAIL map (positions top-5d: lower-left corner in the block, um)
+.. list-table:: MBIST_FAIL map (positions top-6b: lower-left corner in the block, um)
    :header-rows: 1
 
    * - bit
@@ -320,62 +397,62 @@ BIST names every one (test=mbist_stuck).
    * - 0
      - u_stage0.u_ram
      - fakeram7_256x256
-     - 92.582, 9.120
+     - 106.598, 9.120
      - MY
    * - 1
      - u_stage1.u_ram
      - fakeram7_256x256
-     - 169.488, 9.120
+     - 184.224, 9.120
      - R0
    * - 2
      - u_cell0.u_ram
      - fakeregfile_128x64
-     - 92.560, 97.152
-     - MY
+     - 157.824, 59.520
+     - R0
    * - 3
      - u_cell1.u_ram
      - fakeregfile_128x64
-     - 194.400, 97.152
-     - R0
+     - 157.888, 21.936
+     - MY
    * - 4
      - u_bank0.u_ram
      - fakeram_256x64
-     - 92.600, 134.784
+     - 106.568, 97.152
      - MY
    * - 5
      - u_bank1.u_ram
      - fakeram_256x64
-     - 128.928, 134.784
+     - 143.280, 97.152
      - R0
    * - 6
      - u_bank2.u_ram
      - fakeram_256x64
-     - 149.672, 134.784
+     - 164.072, 97.152
      - MY
    * - 7
      - u_bank3.u_ram
      - fakeram_256x64
-     - 186.000, 134.784
+     - 200.736, 97.152
      - R0
    * - 8
      - u_bank4.u_ram
      - fakeram_256x64
-     - 92.600, 186.816
+     - 106.568, 159.888
      - MY
    * - 9
      - u_bank5.u_ram
      - fakeram_256x64
-     - 128.928, 186.816
+     - 143.280, 159.888
      - R0
    * - 10
      - u_bank6.u_ram
      - fakeram_256x64
-     - 149.672, 186.816
+     - 164.072, 159.888
      - MY
    * - 11
      - u_bank7.u_ram
      - fakeram_256x64
-     - 186.000, 186.816
+     - 200.736, 159.888
      - R0
    * - 12, 13, 14
      - u_sweep0/u_win0, u_win1, u_list (.u_ram)
@@ -390,12 +467,12 @@ BIST names every one (test=mbist_stuck).
    * - 18, 19, 20
      - u_sweep2/u_win0, u_win1, u_list
      - fakeram_256x64
-     - 219.878, 19.728; 219.878, 62.016; 276.414, 79.392
+     - 248.606, 19.728; 248.606, 62.016; 305.142, 79.392
      - MY, MY, R0
    * - 21, 22, 23
      - u_sweep3/u_win0, u_win1, u_list
      - fakeram_256x64
-     - 219.878, 149.280; 219.878, 191.568; 276.414, 208.944
+     - 248.606, 149.280; 248.606, 191.568; 305.142, 208.944
      - MY, MY, R0
 
 Scan
@@ -423,27 +500,46 @@ mbist.
      - clk
    * - 27
      - the top's own
-     - 294: 206 on clk, the lockup latch ``scan_lockup_27`` (DLLx1), 88
-       on cfg_clk
+     - 294: 206 on clk, the lockup latch ``scan_lockup_27`` (DLLx1) on
+       clk, 88 on cfg_clk, then the lockup latch ``scan_lockup_27_out``
+       (DLLx1) on cfg_clk ahead of the scan_out gate
      - clk, then cfg_clk
    * - 28 + 14p to 41 + 14p
      - chains 0 to 13 of u_sweep<p>, passed straight through
      - 283 (chains 0 to 11), 282 (12 and 13)
      - clk
 
-Chain lengths are those of top-5d and route-3; the counts and widths are
+Chain lengths are those of top-6b and route-3; the counts and widths are
 fixed at RTL freeze. Every flop shifts out its inverted scan input, so a
 chain of odd length delivers its pattern inverted. Loading every chain takes
 295 shift cycles. The flop order, the clock of each flop and its position
 are in ``bist_scan_map.txt``.
 
 In shift, test_mode and scan_en are high, mbist_en is low, and both clocks
-run at 100 MHz from the tester clock. On top-5d, sign-off reads +4,343 ps of
-setup slack at SS in shift, and -133.2 ps of hold at SS on ``scan_in[13]``
-into the sorted store's chain, with the scan inputs at 0 ns (open). Until
-that is mended, the chip must hold each scan_in bit at least that long
-after the clock's mean arrival at the block's registers. The scan shift
-simulation passed all 84 chains on top-5d's netlist.
+run at 100 MHz from the tester clock. On top-6b, sign-off reads shift mode
+with the scan inputs at 0 ns and no miss:
+
+.. list-table:: Shift mode, worst slack in ps (top-6b)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup (``scan_out[27]`` through ``scan_lockup_27_out``)
+     - +1,143.7
+     - +1,102.9
+   * - hold, every endpoint
+     - +10.1
+     - +5.4
+   * - hold from a scan_in bit
+     - +23.7 (``scan_in[15]``)
+     - +19.2 (``scan_in[18]``)
+
+The top's Liberty at each corner holds setup and hold arcs from every
+scan_in bit to clk, so the chip can time shift mode into the block from it.
+The timing views keep these arcs by dropping the functional constraints'
+false path on the scan inputs. The scan shift simulation passed all 84
+chains on top-6b's netlist.
 
 Estimates
 ---------
@@ -463,23 +559,30 @@ estimates:
 Open items
 ----------
 
-The block is not signed off. ``signoff/pending`` lists each miss of top-5d
-with its figure:
+The block is not signed off. Top-6b's sign-off run reads SIGNOFF FAIL. Its
+routing, drc, lvs and slack checks find nothing on the layout (no router
+violation, short or open, no DRC marker outside the rules that stock blocks
+break in the 172 of 858 windows that the deck ran on, worst slack +0.8 ps
+setup at SS and +2.8 ps hold at FF). They failed only on the rows of
+``signoff/pending`` that still named top-5d's misses when the run was made.
+These remain:
 
-- ``plb_top:routing``, ``plb_top:drc`` and ``plb_top:lvs``, because the
-  detailed route stopped after three iterations with markers and shorts, so
-  LVS is not traced
-- ``plb_top:slack``, ``plb_top:clocks`` and ``plb_top:electrical`` for the
-  setup, hold, pulse width, port skew, clock slew and slew misses
-- ``plb_top:ir`` for the static drop above the top's 2.5%
-- ``plb_top-targets`` and ``flat-timing`` for the drop of partition plus top
-  over 3% and for flat timing, both run on top-4 only
-- ``plb_top-spine-width``, since the spine is wider than planned and the die
-  larger than the plan's
+- ``plb_top:ir`` for a static drop of VDD 3.42% and VSS 3.26% at the
+  cell-table register files, against the top's 2.5% (top-5d read 2.60% and
+  2.53%)
+- ``plb_top:clocks`` for a port skew of 79.3 ps at SS to 87.6 ps at FF
+  against 46.9 ps, worst at ``u_sort.u_pass.eop_req_reg``, and a clock slew
+  of 91.2 ps at TT on 38 of 8,260 clock pins against 60 ps
+- ``plb_top:electrical`` for 78 pins over the 0.32 ns slew limit at SS,
+  worst 0.432 ns
+- ``plb_top-targets`` for the drop of partition plus top, 3.81% VDD and
+  3.43% VSS against 3% (flat timing passes in every mode on top-6b)
+- the floorplan check, which fails on 84 of the 1,372 partition-facing
+  registers because they stand about 90 um from one partition against
+  40 um. They hold pass settings (the list radius squared among them) that
+  feed all four partitions, so one copy cannot be near both columns. The
+  spine width and the die now pass the check.
 
-The hand-off itself has these open points:
-
-- The top's Liberty of top-5d has no timing arcs on scan_in, because it is
-  written under the functional constraints, which declare the scan_in paths
-  false. The chip cannot time shift mode into the block from it.
-- The four-state check after reset has not run on top-5d.
+The four-state check after reset passes on top-6b (make xcheck-plb_top: no
+unknown among the 5 control outputs), as it does on the partition
+(make xcheck-plb_sweep: none among 9).

@@ -173,6 +173,26 @@ router's markers.
      - 0
      - 5,541 (4,870 in sign-off's check)
      - 101 own hold buffers on scan inputs at the tree, 6 at global route (the tree's log was overwritten, see top-route.rst)
+   * - top-6a
+     - plb_top
+     - 051e664's flow before its last changes, route-3 views
+     - global route, stopped by GRT-0229 in the incremental route
+     - -167.3 (placement); +7.5 (global route)
+     - not recorded
+     - -68.9 (global route)
+     - 0
+     - not run
+     - clock tree with SRAMs on leaves and the partitions' trunks
+   * - top-6b
+     - plb_top
+     - 6f14831 and the ECO's net renaming, route-3 views
+     - GDS, full sign-off: FAIL (routing, drc, lvs, slack and levels only on stale pending rows), then OPEN on ir, clocks, electrical
+     - +0.8 (every mode)
+     - 0
+     - +2.8 (func, FF)
+     - 0
+     - 0 after 5 iterations; 0 after each ECO round
+     - 6,846 (signoff), 6,898 hold buffers
 
 Records:
 
@@ -191,3 +211,12 @@ Records:
 - ``top-route.rst``: the top's placement, clock tree and global route, top-4's
   route and sign-off, flat timing and targets, and top-5's flow fixes
   after the merger's rework.
+- ``top-closure.rst``: the top's new floorplan (port bands, unit regions,
+  derived spine) and clock structure (gates with their registers, SRAM
+  buffers, partition trunks), runs top-6a and top-6b to sign-off, and the
+  project's own checks on them.
+- ``shift-clock-paths.rst``: every path between clk and cfg_clk that shift
+  mode times, why each is live, and the mends that replaced the cfg_clk
+  balance chain.
+- ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
+  surviving mutants' reasons, and the random draws.

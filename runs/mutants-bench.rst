@@ -88,12 +88,14 @@ window_load_cycles 5, mbist_cycles 2,573).
 Run time
 --------
 
-The SRAM models matched every planted fault's name against their own on
-every read, which made test=mbist_stuck take 25 to 30 s of the bench's 40 s.
-The fault package now finds the matching faults once per model after each
-change of its list. With -O1 builds on this machine the twelve runs took
-32.9 s before and 8.5 s after, mbist_stuck 26.9 s before and 1.7 to 2.5 s
-after, with the same output.
+The SRAM models match every planted fault's name against their own on
+every read, which makes test=mbist_stuck take 25 to 30 s of the bench's
+40 s. A version of the fault package that found the matching faults once per
+model after each change of its list took the twelve runs from 32.9 s to
+8.5 s (-O1 builds, same output), but it used an associative array of
+queues, which Icarus cannot compile, and the scan shift simulation compiles
+the same SRAM models with Icarus. It was taken back; the sign-off run of the
+top's bench afterwards reports 42 s for its runs.
 
 Mutant runs
 -----------

@@ -1,0 +1,309 @@
+Top closure: spine floorplan and clock structure (top-6)
+=======================================================
+
+Top-5d's layout and records showed causes that repair could not reach:
+SRAMs standing 4 um in front of the partitions' pin edges, a merger and a
+crossbar in bands smaller than their logic, a clock tree that was not
+designed (register clocks 255 to 620 ps, 4,662 hold buffers, clock gates on
+the macro tree, a 20-buffer chain to balance cfg_clk), and a detailed route
+started with 24,714 markers. Top-6 changes the floorplan and the clock
+structure at their cause and judges them at placement and global route.
+All runs use 10 threads on the frozen RTL (commit 13516e1) and the routed
+partition route-3.
+
+Floorplan
+---------
+
+The spine is now derived from a bank row (four banks, two 20 um channels
+between facing pin edges, halos: 114.9 um) and a 12 um port band along each
+partition column, 138.9 um in all; the die grows from 295.5 x 253.3 um to
+324.1 x 253.3 um. No SRAM stands in a port band. The top's register at each
+partition pin is placed beside it at the pin stage and held through global
+placement. The staging macros face each other across the sort logic, with
+the cell table's two register files stacked in the middle of that channel,
+and the height above the staging row goes to the crossbar (20.7 um) and the
+merger (48.3 um) in proportion to their cells.
+
+Each unit's region is sized from its cells at the floorplan. The first two
+placements applied the regions as placement groups and failed::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+    [ERROR DPL-0017] cannot place instance u_store.g_part\[0\].queue_wptr\[0\]_reg.
+
+Global placement gave each region a bin grid whose fixed area counted the
+whole core (a sort region utilization of -36%), and with the groups applied
+only from legalization on, partition 0's store registers, which stand at its
+pins south of the store region, had nowhere to go. The regions are now
+measured after global placement, not enforced:
+
+.. list-table:: Cells inside their unit's region after global placement (top-6b)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - inside
+   * - merger
+     - 10,988
+     - 91.0%
+   * - sorted store
+     - 7,632
+     - 93.1%
+   * - sort units
+     - 10,452
+     - 68.7%
+
+The sort units' cells outside their region sit in the store region, next
+to the banks that the scatter writes.
+
+The floorplan check (``make plb_top-check``) passes on the spine width,
+the channels, the port bands and the die, and fails on one item: 84 of the
+1,372 partition-facing registers stand 90 to 93 um from one partition. They
+are registers that feed all four partitions (the list radius squared and
+other pass settings), so one copy cannot be within 40 um of both columns.
+
+Power grid
+----------
+
+The cell-table register files (8.36 um wide) were crossed by two core M5
+straps, and top-5d's worst drop was at u_cell1's node. They now get M5
+straps at 1.08 um and M6 straps at 2.7 um of their own (8 M5 and 13 M6
+straps over u_cell1, against 2 and 6). A trial that gave every SRAM such
+straps was dropped, since over the banks they take M5 and M6 tracks that
+the crossbar needs.
+
+Clock structure
+---------------
+
+``flow/plb_top/clock.tcl`` moves each clock gate to the middle of its
+registers, detaches the SRAM and partition clock pins, builds the register
+tree with balanced levels, gives each SRAM a buffer of its own beside its
+nearest free leaf, and feeds each partition's clk pin from a trunk of its
+own tuned to lead the top's mean register latency by the partition's
+insertion delay (186.9 ps at SS). The 20-buffer cfg_clk chain is gone (see
+the shift-mode record, ``runs/shift-clock-paths.rst``), and so is the gate
+skew of top-5d, which made list_data late.
+
+.. list-table:: Clock latency at SS, placement estimate, before repair
+   :header-rows: 1
+
+   * - group
+     - top-6a
+     - top-6b
+   * - registers (min / mean / max)
+     - 395.5 / 451.0 / 565.0 ps
+     - 355.1 / 435.6 / 518.4 ps
+   * - gated registers
+     - 406.9 / 441.1 / 495.6 ps
+     - 407.0 / 445.8 / 503.4 ps
+   * - clock gates
+     - 251.9 / 340.0 / 401.7 ps
+     - 247.3 / 346.1 / 412.4 ps
+   * - SRAM clock pins
+     - 419.1 / 447.5 / 562.5 ps (10 pins)
+     - 376.7 / 424.2 / 521.9 ps (14 pins)
+   * - partition pins against their target
+     - 269.8 to 287.3 ps against 259.2 ps
+     - 228.0 to 277.5 ps against 246.3 ps
+
+In top-6a the leaves that carried an SRAM pin were among the latest
+registers, and the north trunks, with a buffer every 70 um, arrived 27 ps
+after their target with no delay buffer; the south ones took three BUFx4
+and ended 10 ps late. Top-6b gives each SRAM its own buffer (the register
+maximum fell from 565.0 to 518.4 ps), spaces the trunk buffers 100 um
+apart, and adds delay buffers only while the arrival is short by more than
+half a step. The north trunks still arrive 30 ps late with three buffers,
+which is the floor of a trunk of that length (the review's C-1), and the
+south ones 17 ps early, since one BUFx2 step is 39 ps. Neither the 10 ps
+tap target nor the 120 ps register spread (163.3 ps) of the specification
+is met. The top-6a report counted 10 SRAM pins because the register files'
+clock pins are wclk and rclk; top-6b counts all 14.
+
+The tree's hold repair took 5,560 endpoints from -118.1 ps to -10.7 ps (one
+SRAM address pin left) with 5,928 hold buffers; its summary line reports
+only the last pass's 57. Top-5d's tree had taken 4,662. The spread of the
+register latencies, not the SRAM clocks, drives it.
+Global route (top-6a)
+---------------------
+
+The first global route had no overflow at any layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+   * - M2
+     - 24.5%
+   * - M3
+     - 36.3%
+   * - M4
+     - 20.4%
+   * - M5
+     - 22.1%
+   * - M6
+     - 12.8%
+   * - M7
+     - 2.5%
+
+Setup repair on the global route ended at +7.5 ps (one gate enable left
+at its margin), but hold repair left -68.9 ps, and the incremental route
+after the repairs stopped::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (291, 149) usage=65535 limit=3400
+
+A usage of 65535 is an edge count gone below zero. The clock tree's nets
+carried the builder's double-spacing rule; top-6b builds the tree without
+it.
+
+Top-6b
+------
+
+.. list-table:: Slack by stage at SS (setup) and FF (hold, from the tree on)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - other
+   * - placement (ideal clocks)
+     - -114.2 ps
+     - -3,555 ps
+     - +11.9 ps
+     - unit regions 91.0%, 93.1%, 68.7% inside
+   * - clock tree, after repair
+     - -20.5 ps
+     - -20.5 ps
+     - -10.0 ps
+     - 5,928 hold buffers in the database
+   * - global route, after repair
+     - -5.1 ps
+     - -9.0 ps
+     - -4.3 ps
+     - no overflow; 6,510 hold buffers
+   * - detailed route
+     - 
+     - 
+     - 
+     - 0 markers after 5 iterations (13,010, 2,751, 2,203, 104, 13, 0)
+
+The global route had no overflow on any layer (M3 at 34.5%, the busiest),
+so the detailed router started. It ended with no marker in 25 minutes at
+12 threads, against top-5d's 5,541 after three bounded iterations.
+
+The first ECO kept the wires of the nets it had not touched. On the
+extracted route it read setup -14.8 ps, hold -17.6 ps and 108 slew and
+load violations, repaired them (43 buffers for slew, 133 hold buffers) and
+routed 1,024 nets again, but the router found 2,020,889 violations in its
+first iteration and crashed::
+
+    Error: checkConnectivity break, net cfg_addr[14]
+    Segmentation fault
+
+The partition's ECO had failed the same way, so the top now uses its
+rounds, which route every wire again (flow/eco_rounds.tcl).
+
+The rounds then ran. Round 1 read setup -7.4 ps, hold -17.6 ps and 108 slew
+and load violations on the extracted route, repaired them and routed every
+wire again to no marker; round 2 read -10.0 ps, -21.5 ps and 79, and did the
+same. A first pass of the rounds was lost to the flow's own check on the
+timer's warnings: nets that the clock stage had named like their buffers
+(the SRAM clock and trunk nets) made the timer read their SPEF nodes as pins
+of those buffers::
+
+    [WARNING STA-1652] build/plb_top/5_3_eco_round1.spef line 188713, pin sram_clock_13:12 not found.
+
+The ECO now renames such nets apart from the instances before it extracts
+(18 nets).
+
+Sign-off of top-6b
+------------------
+
+``signoff run signoff/plb_top.toml -j 8 --record`` on the final database
+(commit 6f14831 with the net renaming of the next commit), about 31 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-5d
+     - top-6b
+   * - slack, every mode
+     - setup -50.3 ps, hold -42.4 ps func and -133.2 ps shift
+     - setup +0.8 ps, hold +2.8 ps: passes
+   * - routing, drc, lvs
+     - 4,870 markers, 739 shorts, LVS not traced
+     - pass
+   * - clocks: port skew at SS / clock slew at TT
+     - 179.2 ps / 580 ps on 1,376 pins
+     - 79.3 ps / 91 ps on 38 pins (limits 46.9 ps and 60 ps)
+   * - electrical: slew pins at SS
+     - 204, worst 0.64 ns
+     - 78, worst 0.43 ns (limit 0.32 ns)
+   * - ir: VDD / VSS
+     - 2.60% / 2.53%
+     - 3.42% at u_cell1.u_ram / 3.26% at u_cell0.u_ram (limit 2.5%)
+   * - power, workload at TT, partitions counted
+     - 214.7 mW
+     - 214.0 mW (the first run, which could not read the partition's
+       run, counted the top alone: 98.7 mW)
+   * - gatesim, equiv, crossings, mutants, bench, coverage
+     - pass
+     - pass
+   * - hold buffers in the database
+     - 7,954
+     - 6,898
+
+The run failed levels only because the partition's own sign-off was running
+beside it and had not yet judged the partition's GDS; the partition's run
+ended in SIGNOFF PASS (28 checks, with this session's bench and limits).
+The rows of routing, drc, lvs and slack left signoff/pending. A second full
+run (``--out`` of its own, about 25 minutes) passed 26 checks, levels among
+them, and read ir, clocks and electrical as open. It failed record only
+because the first run had recorded the top's power without its partitions;
+a run of levels, power and record with ``--record`` wrote 214.0 mW.
+
+What is left, and its cause as far as it was read:
+
+- Port skew: the 411 port registers hang on a register tree whose
+  latencies spread over 174 ps at SS (325 to 499 ps); nothing balances a
+  port group. The specification's 120 ps spread is missed too.
+- Clock slew and slew: the worst pins are clock leaf inputs. Their nets
+  also feed the SRAMs' own clock buffers, placed beside the leaf buffer but
+  35 to 53 um from the staging and cell-table SRAMs.
+- IR drop: worse than top-5d although the register files have dense straps;
+  not analysed yet.
+- Partition taps: on the final database the partitions' clk pins arrive
+  186.3 to 206.3 ps at SS against a target of 224.4 ps (the registers' mean
+  411.3 ps less 186.9 ps), and 100.6 to 126.3 ps at FF against 144.3 ps, so
+  the partitions run about 30 ps early at both corners (scripts/clock_latency.tcl).
+
+Own checks on top-6b
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - make flat-timing (both netlists, each partition's SPEF)
+     - pass: setup +0.8 ps func and mbist, +1,143.6 ps shift at SS; hold
+       +2.8 ps func and mbist, +5.4 ps shift at FF
+   * - make scan-sim-plb_top, scan-sim-plb_sweep
+     - 84 of 84 and 14 of 14 chains shift
+   * - make xcheck-plb_top, xcheck-plb_sweep
+     - no unknown among 5 and 9 control outputs after reset
+   * - make targets
+     - every target passes but the drop of partition plus top: 0.384% +
+       3.42% = 3.81% VDD and 0.179% + 3.26% = 3.43% VSS against 3%
+   * - scripts/clock_latency.tcl, SS and FF
+     - register latency 325.0 / 411.3 / 499.3 ps at SS and 201.9 / 258.3 /
+       354.9 ps at FF; partition clk pins 186.3 to 206.3 ps at SS and 100.6
+       to 126.3 ps at FF; 6,898 hold buffers
+   * - make plb_top-check
+     - fails on 84 of 1,372 partition-facing registers, 90 to 93 um away
+
+The scan shift simulation first failed to compile: a change of the bench's
+SRAM fault package (fault names matched once per change of the list) used an
+associative array of queues, which Icarus does not take. That change was
+taken back; the bench's output is the same either way.
