@@ -43,6 +43,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # next extraction. Setup is repaired too where the extracted wires miss it.
     global_route
     global_route -start_incremental
+
+    # A net that the repair changes is timed on its placement estimate (a
+    # Steiner tree on the platform's wire RC) from then on, and every other
+    # net keeps its extracted wires. With no source of parasitics named, the
+    # timer took wire-load models for the changed nets (EST-0027), so the
+    # margins below acted on wires without their load, and repaired nets came
+    # out over the slew limit once extracted (top-7b: two pins at SS after a
+    # third round, on nets 91 to 147 um long). The global route as the source
+    # stopped the repair on its first net (RSZ-0074, a route to one of two
+    # pins, on both levels).
+    est::set_parasitics_src placement
     repair_design -slew_margin 10 -cap_margin 10
     if {$setup_slack < 0} {
         repair_timing -setup -repair_tns 100
