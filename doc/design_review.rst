@@ -211,7 +211,9 @@ reviews' findings.
      - scripts/clock_latency.tcl on top-7's final database: register
        spread 117.0 ps at SS (top-6b 174.3 ps), SRAM pins inside the
        register range, partitions 18 to 38 ps early at SS; 4,405 hold
-       buffers (top-6b 6,898)
+       buffers (top-6b 6,898). On top-8's (clean make signoff, 10
+       threads): spread 112.3 ps, SRAM pins inside the range, partitions
+       29 to 57 ps early, 4,428 hold buffers (runs/top-8.rst)
    * - R-4
      - cfg_clk's delay chain stood in for causes that shift mode times
        without need.
@@ -231,15 +233,17 @@ reviews' findings.
      - Gate skew is no longer used; every gate is placed with its
        registers and balanced by the tree.
      - top-7 sign-off: port skew 26.5 ps at SS (top-6b 79.3 ps, top-5d
-       179.2 ps), under 46.9 ps; clocks passes
+       179.2 ps), under 46.9 ps; clocks passes. Top-8 sign-off: 46.5 ps,
+       passes with 0.4 ps to spare (runs/top-8.rst)
    * - R-6
      - Detailed routing started from 24,714 markers and stopped after three
        bounded iterations.
      - high
      - The route stage starts only from a global route with no
        overflowing edge (route_after_clean_grt), routes to the router's
-       end, and the top has an ECO stage of its own (flow/plb_top/eco.tcl)
-       that reroutes only the nets it changed.
+       end, and the top has an ECO stage of its own (flow/plb_top/eco.tcl).
+       Its rounds route every wire again, since rerouting only the changed
+       nets broke untouched ones (top-6b).
      - top-6a and top-6b global routes: no overflow, M3 at 36% and 35%;
        top-6b's detailed route and both ECO rounds ended with no marker
    * - R-7
@@ -250,7 +254,8 @@ reviews' findings.
        lay in the M8 and M9 straps, at the extraction rules' 0.4 ohm a
        square, so top-7 sets them at a 12.5 um pitch in place of 25 um.
      - top-7 sign-off: ir 1.48% VDD and 1.39% VSS (top-6b 3.42% and 3.26%);
-       make targets 1.86% and 1.57% with the partition
+       make targets 1.86% and 1.57% with the partition. Top-8's clean make
+       signoff read the same figures (runs/top-8.rst)
    * - R-8
      - The clock and ECO steps lived only in common files.
      - low

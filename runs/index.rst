@@ -223,6 +223,36 @@ router's markers.
      - 0
      - 0 after each of three ECO rounds
      - 6,593 (signoff), 4,414 hold buffers
+   * - top-8 trial
+     - plb_top
+     - b0b6ab4's route with 7e1a4c2's ECO, 8 threads
+     - ECO and final database, signoff --only electrical, slack, clocks: all three pass
+     - +1.5 (every mode)
+     - 0
+     - +1.7 (func, FF)
+     - 0
+     - 0 after each ECO round
+     - not measured
+   * - top-8t
+     - plb_top
+     - as top-8 trial, taps retuned in the ECO (not landed), 4 threads
+     - final database, signoff --only electrical, slack: both fail (2 slew pins at SS, hold -1.2 ps)
+     - +2.4 (every mode)
+     - 0
+     - -1.2 (func, FF)
+     - 0
+     - 0 after each ECO round
+     - 4,377 hold buffers
+   * - top-8
+     - both
+     - 7e1a4c2, clean checkout, make signoff THREADS=10
+     - both levels to GDS, full sign-off of each, hand-off, own checks (3 h 26 min): plb_sweep PASS, plb_top FAIL on electrical (4 pins); every own check passes
+     - +4.4 (top), +2.6 (partition)
+     - 0
+     - +1.1 (top), +1.8 (partition)
+     - 0
+     - 0 after the route; 0 after each ECO round
+     - 6,608 (top), 4,428 hold buffers
 
 Records:
 
@@ -244,11 +274,14 @@ Records:
 - ``top-closure.rst``: the top's new floorplan (port bands, unit regions,
   derived spine) and clock structure (gates with their registers, SRAM
   buffers, partition trunks), runs top-6a, top-6b and top-7 to sign-off,
-  and the project's own checks on them.
+  the project's own checks on them, and the trials top-7b, top-8 and
+  top-8t on the ECO.
 - ``shift-clock-paths.rst``: every path between clk and cfg_clk that shift
   mode times, why each is live, and the mends that replaced the cfg_clk
   balance chain.
 - ``release-1.0.rst``: the release's ``make signoff`` from a clean
   checkout of commit 52e0a3b, its verdicts and its own checks.
+- ``top-8.rst``: ``make signoff`` from a clean checkout of commit 7e1a4c2,
+  its verdicts, the ECO rounds' readings and its own checks.
 - ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
   surviving mutants' reasons, and the random draws.

@@ -526,3 +526,111 @@ over again. They belong to the registers that feed all four partitions
 (the review's F-1). Buffering these nets toward each partition column
 before routing, or one copy of each register per partition, are the next
 attempts.
+
+Top-8: the ECO's source of parasitics
+-------------------------------------
+
+The rounds of top-7 and top-7b read the extracted wires, but named no
+source of parasitics for what the repair changes. Every repair in their
+logs printed ``EST-0027 no estimated parasitics. Using wire load models``:
+a net the repair had buffered or resized was timed without its wire until
+the next extraction, so the slew margin of 10% acted on an unloaded net.
+A probe on top-7's final database (SS, one corner) timed the two open nets
+both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver, net
+     - extracted wire / slew
+     - placement estimate wire / slew
+   * - _49402_/Y (INVx4), sweep_start to four partitions
+     - 75.2 fF / 324.1 ps
+     - 70.4 fF / 305.0 ps
+   * - place5738/Y (BUFx2), net5737 to two partitions
+     - 46.3 fF / 322.3 ps
+     - 38.3 fF / 265.4 ps
+
+Three trials on top-7's routed database, with the partition of top-7:
+
+- The global route as the source (``est::set_parasitics_src
+  detailed_routing``): the repair stopped on its first net, on both levels
+  (RSZ-0074, a global route that reaches one of a net's two pins).
+- The placement estimate as the source (``est::set_parasitics_src
+  placement``), 8 threads: no EST-0027. Round 1 read as top-7's and put in
+  35 buffers on 30 nets and 20 hold buffers, where top-7's put in 250 hold
+  buffers on wire-load models; round 2 read setup +4.90 ps, hold -1.52 ps
+  and two slew pins (place5746/Y 348.7 ps, _49402_/Y 345.0 ps), put in 5
+  buffers on 9 nets and 16 hold buffers, and routed to no marker.
+- The same with ``-max_wire_length 100`` on the top's design repair, 4
+  threads: round 1 found 790 long wires and put in 955 buffers, and its
+  route began with 13,527 markers. It was stopped once the trial above had
+  passed, so it gave no figure.
+
+On the second trial's final database, ``signoff run --only
+electrical,slack,clocks`` (6 cores, an ``--out`` of its own, with the
+electrical row out of signoff/pending) passed all three: electrical 19 of
+19 items, slack 63 of 63 (setup +1.5 ps, hold +1.7 ps), clocks 24 of 24.
+The flow's own final report read setup +4.31 ps and hold +1.67 ps. Hold
+slack is 7.6 ps below top-7's, since 230 fewer hold buffers went in.
+
+The change is in the common rounds, so the partition's ECO changes too.
+Its trial from route-3's routed database (4 threads) read round 1 as
+before (46 violations, 53 buffers on 31 nets, 55 hold buffers against 57)
+and round 2 at setup +1.16 ps, hold +2.21 ps and 3 slew and load
+violations, where route-3 read +8.27 ps, +8.77 ps and 7. Both rounds
+routed to no marker. ``signoff run --only electrical,slack,clocks`` on its
+final database (4 cores) passed all three: electrical 19 of 19, slack 54 of
+54 (setup +2.6 ps, hold +1.8 ps, against route-3's +6.5 ps and +9.7 ps),
+clocks 15 of 15. Its worst hold path is a register into the list SRAM's
+write data (``u_lenc.word[17]_reg`` to ``u_list.u_ram/wd_in[17]``, the SRAM's
+50 ps hold time). Round 2's hold repair ended at +10.0 ps on its estimate,
+and the reroute of every wire took 8 ps of it.
+
+Flat timing of the two trials together (``make -f mk/checks.mk
+flat-timing-{func,shift,mbist}-FF flat-timing-func-SS`` with
+``CHECKS_RUNS`` on the two ``--out`` folders) passed: hold +1.7 ps in each
+mode at FF, setup +2.6 ps in func at SS. The top trial was built on the
+partition of top-7, not on this trial's, so this is an estimate of the
+release run's flat timing, not a result of it.
+
+The change was landed as commit 7e1a4c2, and ``make signoff`` from a clean
+checkout of that commit is the run that counts (runs/top-8.rst).
+
+Top-8t: partition taps retuned on the extracted wires (trial)
+-------------------------------------------------------------
+
+The partition taps arrive early at the final database because the tree
+step tunes them on placement parasitics. Top-8t tried to tune them again
+at the start of the ECO, on the routed database's extraction, and then let
+the rounds route the new nets (4 threads, from top-7's routed database,
+with commit 7e1a4c2's rounds; not landed). The target was the tree step's:
+the registers' mean latency at SS (400.3 ps extracted) less the partition
+view's insertion delay (186.9 ps), 213.4 ps.
+
+- A delay buffer (BUFx2) at the partition pin itself moved u_sweep1's
+  arrival by 47 ps: the weak buffer slowed the pin's slew.
+- Ahead of the trunk's last buffer, the arrival read at the pin also moved
+  by 48 ps, because inserting the buffer made the timer estimate the trunk
+  segment before it again (wire 9.6 fF extracted, 14.6 fF estimated). The
+  trial therefore counted each buffer's own delay (20 to 36 ps) and took a
+  buffer out again where it would overshoot.
+- Result at the ECO's start: u_sweep0 177.7 to 217.6 ps (2 buffers),
+  u_sweep1 187.5 to 223.5 ps (1), u_sweep2 181.7 to 203.1 ps (1), u_sweep3
+  197.3 ps (none: one buffer would have put it 20 ps late).
+
+After both rounds and extraction (scripts/clock_latency.tcl), the
+partition pins read 196.8 to 214.4 ps at SS against 214.8 ps (401.7 ps less
+186.9 ps), 0.4 to 18 ps early, where top-7 read 18 to 38 ps; at FF 112.8 to
+126.5 ps. Hold buffers: 4,377. The register spread stayed at 116.0 ps.
+
+``signoff run --only electrical,slack`` on its final database failed both:
+the same two slew pins (place5738/Y 0.3277 ns, _49402_/Y 0.3230 ns at SS),
+and hold -1.2 ps at FF on a scan path inside the top
+(``u_store.flight_held[1]_reg`` to ``u_store.g_part[1].g_entry[0].value[7]_reg/SI``).
+Round 2 read the two pins at the start, repaired them on their placement
+estimate, and the reroute left them over again, as in top-7b. So the
+placement estimate is not enough for these two nets in every draw: top-8
+passed them, top-8t did not, from the same routed database. The retune
+itself brought the taps within 18 ps, not within 10 ps: one buffer of the
+delay cell is 20 to 36 ps, coarser than the tolerance.
