@@ -253,6 +253,16 @@ router's markers.
      - 0
      - 0 after the route; 0 after each ECO round
      - 6,608 (top), 4,428 hold buffers
+   * - top-8m
+     - plb_top
+     - top-8's route with a 25% slew margin in the ECO (not landed), 4 threads
+     - second ECO round's route, unfinished: no final database, no sign-off
+     - -5.7 at round 2's start (flow estimate)
+     - not measured
+     - +3.0 at round 2's start (flow estimate)
+     - 0
+     - 0 after round 1
+     - not measured
 
 Records:
 
@@ -274,8 +284,8 @@ Records:
 - ``top-closure.rst``: the top's new floorplan (port bands, unit regions,
   derived spine) and clock structure (gates with their registers, SRAM
   buffers, partition trunks), runs top-6a, top-6b and top-7 to sign-off,
-  the project's own checks on them, and the trials top-7b, top-8 and
-  top-8t on the ECO.
+  the project's own checks on them, and the trials top-7b, top-8, top-8t
+  and top-8m on the ECO.
 - ``shift-clock-paths.rst``: every path between clk and cfg_clk that shift
   mode times, why each is live, and the mends that replaced the cfg_clk
   balance chain.

@@ -122,8 +122,10 @@ What is left
   nets' source (top-8). The last one removed the wire-load models, but the
   estimate still runs under the extraction on long nets (6% and 18% on the
   two nets probed on top-7), and a 10% margin does not cover that in every
-  draw. A wider slew margin on the top's rounds is the next attempt (trial
-  top-8m, runs/top-closure.rst).
+  draw. A wider slew margin on the top's rounds is the next attempt: trial
+  top-8m (runs/top-closure.rst) read 1 violation after its first reroute
+  where this run read 30, but lost 14 ps of setup, and it has no sign-off
+  figure yet.
 - Partition taps: 29 to 57 ps early at SS on this draw (top-7: 18 to 38).
 - Hold buffers: 4,428 against 3,000.
 - Port skew passes with 0.4 ps to spare (46.5 ps against 46.9 ps); top-7

@@ -634,3 +634,39 @@ placement estimate is not enough for these two nets in every draw: top-8
 passed them, top-8t did not, from the same routed database. The retune
 itself brought the taps within 18 ps, not within 10 ps: one buffer of the
 delay cell is 20 to 36 ps, coarser than the tolerance.
+
+Top-8m: a 25% slew margin on the top's rounds (trial, unfinished)
+-----------------------------------------------------------------
+
+Top-8m repeats top-8's top ECO from top-8's own routed database (the clean
+run's ``5_2_route.odb``), with the top's design repair given a slew margin
+of 25% in place of 10% (``flow/plb_top/eco.tcl``, not landed), at 4
+threads. It was still routing its second round when this record was
+written, so it has no final database and no sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - top-8 (margin 10%)
+     - top-8m (margin 25%)
+   * - round 1: setup, hold, violations read
+     - +8.95 ps, -8.70 ps, 64
+     - the same database and reading
+   * - round 1 repair
+     - 27 slew violations; 24 buffers on 25 nets; 22 hold buffers
+     - 97 slew violations; 38 cells resized, 103 buffers on 67 nets; 21
+       hold buffers
+   * - round 2: setup, hold, violations read
+     - +3.19 ps, +1.87 ps, 30
+     - -5.70 ps, +2.97 ps, 1
+   * - round 2 repair
+     - 12 slew violations; 4 buffers on 12 nets; 20 hold buffers
+     - 30 slew violations under the margin; 3 resized, 18 buffers on 27
+       nets; setup repair found no violation on its estimate; 32 hold
+       buffers
+
+The wider margin left 1 violation after the first reroute where top-8 left
+30, and cost 14 ps of setup at the second round's start, which the setup
+repair did not see once the repaired nets were timed on their estimate.
+Whether the final database passes electrical and slack is open.
