@@ -256,12 +256,12 @@ router's markers.
    * - top-8m
      - plb_top
      - top-8's route with a 25% slew margin in the ECO (not landed), 4 threads
-     - second ECO round's route, unfinished: no final database, no sign-off
-     - -5.7 at round 2's start (flow estimate)
-     - not measured
-     - +3.0 at round 2's start (flow estimate)
+     - final database, signoff --only electrical, slack: electrical passes, slack fails (setup -52.9 ps, 7 endpoints)
+     - -52.9 (func and mbist, SS)
+     - -229.9
+     - -0.6 (func, FF)
      - 0
-     - 0 after round 1
+     - 0 after each ECO round
      - not measured
 
 Records:

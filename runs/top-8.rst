@@ -123,9 +123,9 @@ What is left
   estimate still runs under the extraction on long nets (6% and 18% on the
   two nets probed on top-7), and a 10% margin does not cover that in every
   draw. A wider slew margin on the top's rounds is the next attempt: trial
-  top-8m (runs/top-closure.rst) read 1 violation after its first reroute
-  where this run read 30, but lost 14 ps of setup, and it has no sign-off
-  figure yet.
+  top-8m (runs/top-closure.rst), on this run's routed database, passed
+  electrical with no slew pin but failed setup by 52.9 ps on 7 endpoints,
+  which its rounds' setup repair did not see on the estimate.
 - Partition taps: 29 to 57 ps early at SS on this draw (top-7: 18 to 38).
 - Hold buffers: 4,428 against 3,000.
 - Port skew passes with 0.4 ps to spare (46.5 ps against 46.9 ps); top-7

@@ -635,14 +635,13 @@ passed them, top-8t did not, from the same routed database. The retune
 itself brought the taps within 18 ps, not within 10 ps: one buffer of the
 delay cell is 20 to 36 ps, coarser than the tolerance.
 
-Top-8m: a 25% slew margin on the top's rounds (trial, unfinished)
------------------------------------------------------------------
+Top-8m: a 25% slew margin on the top's rounds (trial)
+-----------------------------------------------------
 
 Top-8m repeats top-8's top ECO from top-8's own routed database (the clean
 run's ``5_2_route.odb``), with the top's design repair given a slew margin
 of 25% in place of 10% (``flow/plb_top/eco.tcl``, not landed), at 4
-threads. It was still routing its second round when this record was
-written, so it has no final database and no sign-off figure.
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -669,4 +668,14 @@ written, so it has no final database and no sign-off figure.
 The wider margin left 1 violation after the first reroute where top-8 left
 30, and cost 14 ps of setup at the second round's start, which the setup
 repair did not see once the repaired nets were timed on their estimate.
-Whether the final database passes electrical and slack is open.
+
+``signoff run --only electrical,slack`` on its final database (12 cores, an
+``--out`` of its own, the electrical row out of signoff/pending for the
+run): electrical passed, 19 of 19 items, with no slew pin at any corner.
+Slack failed: setup -52.9 ps at SS in func and mbist on 7 endpoints
+(``u_sort.u_celltab.queue_used[3][0]_reg`` to
+``u_sort.u_celltab.serve_row[3]_reg/D``), and hold -0.6 ps at FF
+(``u_store.g_part[3].walk_index[10]_reg`` to a merger FIFO's scan input).
+So the margin cures slew at the cost of setup that the round's setup repair
+does not see on the estimate. A margin on the last round only, with the
+setup repair judged after the reroute, is the next step.

@@ -153,6 +153,8 @@ items with their causes.
   slew margin in some draws: top-7's two pins, top-8's trial on top-7's
   database none, another trial on the same database the same two, and
   top-8's clean build four others (runs/top-closure.rst, runs/top-8.rst).
+  A 25% margin on top-8's routed database (trial top-8m) left no slew pin
+  but missed setup by 52.9 ps.
 - The partition taps arrive 29 to 57 ps early at SS on top-8 (18 to 38 on
   top-7) against a 10 ps target: the trunks are tuned on placement
   parasitics, and the extracted wires are faster (the design review's C-1).
