@@ -223,6 +223,20 @@ proc repair_design {args} {
 # 0.6 ps at FF on a scan input after a 10 ps margin. The rounds keep 15 ps.
 set hold_margin 15
 
+# ROUTED DATABASE
+# Extraction drops the router's patches from the database (see the final
+# stage). A round whose reading leaves nothing to repair stops right after
+# its extraction, so the database that the stage then saved had lost them:
+# top-9's first make signoff stopped after round 1's reroute, and sign-off
+# failed 15 of 20 routing items (12,373 Min_Area markers on M2 alone) and
+# found 17 wires of the database missing from the GDS. The routed database is written before
+# each extraction, and when the rounds stop early the stage keeps that copy.
+rename extract_parasitics extract_parasitics_held
+proc extract_parasitics {args} {
+    write_db $::build/5_3_eco_routed.odb
+    extract_parasitics_held {*}$args
+}
+
 # ROUNDS
 # Every wire is routed again in a round. Rerouting only the nets that the
 # repair touched left the router with broken connections on untouched nets
@@ -230,3 +244,15 @@ set hold_margin 15
 # round runs only when the second leaves anything to repair.
 set eco_rounds 3
 source flow/eco_rounds.tcl
+
+# A round that stopped early leaves its number in round; after the last
+# round's reroute it is eco_rounds + 1.
+rename extract_parasitics {}
+rename extract_parasitics_held extract_parasitics
+if {$round <= $eco_rounds} {
+    puts "ECO: the rounds stopped at round $round's reading; the stage keeps the routed database from before its extraction"
+    rename save_stage save_stage_extracted
+    proc save_stage {name} {
+        file copy -force $::build/5_3_eco_routed.odb $::build/$name.odb
+    }
+}
