@@ -213,7 +213,9 @@ reviews' findings.
        register range, partitions 18 to 38 ps early at SS; 4,405 hold
        buffers (top-6b 6,898). On top-8's (clean make signoff, 10
        threads): spread 112.3 ps, SRAM pins inside the range, partitions
-       29 to 57 ps early, 4,428 hold buffers (runs/top-8.rst)
+       29 to 57 ps early, 4,428 hold buffers (runs/top-8.rst). On
+       top-9's: spread 112.5 ps, SRAM pins inside the range, partitions 29
+       to 57 ps early, 5,328 hold buffers (runs/top-9.rst)
    * - R-4
      - cfg_clk's delay chain stood in for causes that shift mode times
        without need.
@@ -231,10 +233,15 @@ reviews' findings.
        enable, which made list_data 179 ps late against the other ports.
      - medium
      - Gate skew is no longer used; every gate is placed with its
-       registers and balanced by the tree.
+       registers and balanced by the tree. The output gate's subtree still
+       came out early (top-8's list_data registers 46.5 ps before the
+       registers' mean), so from top-9 the ECO rounds put a clock buffer
+       ahead of each leaf whose port registers arrive more than 40 ps
+       early (flow/plb_top/eco.tcl).
      - top-7 sign-off: port skew 26.5 ps at SS (top-6b 79.3 ps, top-5d
        179.2 ps), under 46.9 ps; clocks passes. Top-8 sign-off: 46.5 ps,
-       passes with 0.4 ps to spare (runs/top-8.rst)
+       passes with 0.4 ps to spare (runs/top-8.rst). Top-9 sign-off, with
+       16 leaf buffers: 22.8 ps (runs/top-9.rst)
    * - R-6
      - Detailed routing started from 24,714 markers and stopped after three
        bounded iterations.
@@ -243,9 +250,13 @@ reviews' findings.
        overflowing edge (route_after_clean_grt), routes to the router's
        end, and the top has an ECO stage of its own (flow/plb_top/eco.tcl).
        Its rounds route every wire again, since rerouting only the changed
-       nets broke untouched ones (top-6b).
+       nets broke untouched ones (top-6b). From top-9 the top's rounds
+       repair slew with a 25% margin and setup after every design repair,
+       and keep the routed database from before extraction when they stop
+       at a clean reading.
      - top-6a and top-6b global routes: no overflow, M3 at 36% and 35%;
-       top-6b's detailed route and both ECO rounds ended with no marker
+       top-6b's detailed route and both ECO rounds ended with no marker;
+       top-9 sign-off: routing, drc and lvs pass (runs/top-9.rst)
    * - R-7
      - The top read 2.60% and 2.53% at u_cell1.u_ram against 2.5%.
      - medium
@@ -255,7 +266,8 @@ reviews' findings.
        square, so top-7 sets them at a 12.5 um pitch in place of 25 um.
      - top-7 sign-off: ir 1.48% VDD and 1.39% VSS (top-6b 3.42% and 3.26%);
        make targets 1.86% and 1.57% with the partition. Top-8's clean make
-       signoff read the same figures (runs/top-8.rst)
+       signoff and top-9's read the same figures (runs/top-8.rst,
+       runs/top-9.rst)
    * - R-8
      - The clock and ECO steps lived only in common files.
      - low

@@ -263,6 +263,26 @@ router's markers.
      - 0
      - 0 after each ECO round
      - not measured
+   * - top-9a
+     - plb_top
+     - top-8's route with 9af60b5's rounds less the port register step (not landed), 5 threads
+     - final database, signoff --only electrical, slack, clocks: electrical and slack pass, clocks fail (port skew 47.1 ps against 46.9 ps)
+     - +1.0 (func and mbist, SS)
+     - 0
+     - +7.6
+     - 0
+     - 0 after each ECO round
+     - not measured
+   * - top-9
+     - both
+     - 817cfb9 to route, then 9af60b5 and 61cde70, one fresh clone, make signoff THREADS=10
+     - both levels to GDS, full sign-off of each, hand-off, own checks: at 9af60b5 plb_top FAIL on routing, drc and lvs (patches lost); at 61cde70 plb_sweep PASS and plb_top PASS, every own check passes
+     - +0.18 (top), +2.6 (partition)
+     - 0
+     - +7.6 (top), +1.8 (partition)
+     - 0
+     - 0 after the route; 0 after the top's ECO round
+     - 6,717 (top), 5,328 hold buffers
 
 Records:
 
@@ -284,8 +304,8 @@ Records:
 - ``top-closure.rst``: the top's new floorplan (port bands, unit regions,
   derived spine) and clock structure (gates with their registers, SRAM
   buffers, partition trunks), runs top-6a, top-6b and top-7 to sign-off,
-  the project's own checks on them, and the trials top-7b, top-8, top-8t
-  and top-8m on the ECO.
+  the project's own checks on them, and the trials top-7b, top-8, top-8t,
+  top-8m and top-9a on the ECO.
 - ``shift-clock-paths.rst``: every path between clk and cfg_clk that shift
   mode times, why each is live, and the mends that replaced the cfg_clk
   balance chain.
@@ -293,5 +313,8 @@ Records:
   checkout of commit 52e0a3b, its verdicts and its own checks.
 - ``top-8.rst``: ``make signoff`` from a clean checkout of commit 7e1a4c2,
   its verdicts, the ECO rounds' readings and its own checks.
+- ``top-9.rst``: the three steps of ``make signoff`` that signed both
+  levels off (commits 817cfb9, 9af60b5, 61cde70), the top's new ECO
+  rounds, the verdicts and the own checks.
 - ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
   surviving mutants' reasons, and the random draws.

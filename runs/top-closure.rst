@@ -679,3 +679,67 @@ Slack failed: setup -52.9 ps at SS in func and mbist on 7 endpoints
 So the margin cures slew at the cost of setup that the round's setup repair
 does not see on the estimate. A margin on the last round only, with the
 setup repair judged after the reroute, is the next step.
+
+Top-9a: wider margin, raised estimate and setup repair in every round (trial)
+-----------------------------------------------------------------------------
+
+Top-9a repeats the top's ECO from top-8's routed database again (5
+threads, not landed as such), with the top's rounds changed in
+``flow/plb_top/eco.tcl``:
+
+- slew and load margin 25%;
+- the placement estimate's wire resistance and capacitance raised by 15%
+  for the rounds, so that a repaired net reads no faster than the
+  extraction of the long nets that top-7 and top-8 left open;
+- ``repair_timing -setup`` with a 10 ps margin after every design repair,
+  not only when the round's extraction misses setup;
+- hold margin 15 ps in place of 10 ps;
+- up to three rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup, hold, violations read
+     - repair
+   * - 1
+     - +8.95 ps, -8.70 ps, 64 (top-8's database)
+     - 97 slew violations under the margin: 39 resized, 120 buffers on 80
+       nets; setup repair found none; 98 hold buffers
+   * - 2
+     - -5.37 ps, +7.79 ps, 0
+     - 25 under the margin: 3 resized, 17 buffers on 22 nets; setup: 2
+       endpoints, 13 resized (WNS +12.6 ps on the estimate); 32 hold
+       buffers
+   * - 3
+     - -6.73 ps, +9.63 ps, 0
+     - 19 under the margin: 1 resized, 12 buffers on 18 nets; setup: 4
+       endpoints (``u_sort.u_celltab.serve_row[2]_reg/D`` worst), 5
+       resized (WNS +10.6 ps on the estimate); 7 hold cells resized
+
+Each reroute left no slew or load violation, against 30 after top-8's
+first. Setup came back 5 to 7 ps short after each reroute, on
+u_sort.u_celltab's row service path (``queue_used`` to ``serve_row``),
+which passes the 85-load select net that the design repair buffers again
+in each round.
+
+``signoff run --only electrical,slack,clocks`` on its final database (5
+cores, an ``--out`` of its own, the electrical row out of signoff/pending
+for the run): electrical passed (19 of 19 items), slack passed (63 of 63;
+setup +1.0 ps at SS, hold +7.6 ps). Clocks failed on port skew at SS in
+func and mbist: ``u_merge.list_data[74]_reg/CLK`` at 353.7 ps against the
+registers' mean of 400.8 ps, 47.1 ps off against 46.9 ps; 3 of 411 port
+registers over (top-8: 46.5 ps, inside by 0.4 ps). The check counts an
+arrival as the mean of its early and late values; read so on top-9a's
+final database, all 128 list_data registers, behind u_merge's output
+clock gate, sat 41 to 47 ps before the mean, in 16 leaves.
+
+Two changes followed into the committed rounds (9af60b5): a clock buffer
+ahead of each leaf whose port registers read more than 40 ps early on the
+late arrival at SS (which sits about 7% further from its mean than the
+check's measure), at the start of each round's repair; and a setup margin
+of 20 ps for the rounds' setup repair, since the reroute took 5 to 10 ps
+from the paths that round 3 had repaired.
+
+Top-9 ran these rounds in ``make signoff`` and signed the top off; its
+record is runs/top-9.rst.
