@@ -78,7 +78,7 @@ extraction had lost the router's patches: routing failed 15 of 20 items
 the database missing from the GDS. The partition's rounds in
 ``flow/eco_rounds.tcl`` still save the extracted database if they stop
 early; in every partition run so far both rounds have repaired and routed,
-so it has not arisen there, but the shared rounds are not fixed.
+so it has not arisen there, but the common rounds are not fixed.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ SIGNOFF PASS for the partition `plb_sweep` (29 checks) and SIGNOFF PASS for
 the top `plb_top` (30 checks), and every one of the project's own checks
 passed: flat timing, scan shift through all chains, the four-state run,
 the targets and the hand-off. Top-9 ran at 10 threads in one fresh clone
-with an empty build folder at its start, in three steps that shared the
+with an empty build folder at its start, in three steps in the same
 folder: the build to the top's detailed route at commit 817cfb9, then
 `make signoff` at 9af60b5 (the top's new ECO rounds; its top failed
 routing, drc and lvs on a database saved without the router's patches),
