@@ -138,6 +138,18 @@ only within a round that repairs.
 The record check passed (20 of 20 figures within 2% of runs/signoff.csv,
 which still holds top-7's figures; this run did not use ``--record``).
 
+After make signoff, ``signoff run --record`` ran on both levels' final
+databases at once, from two clones that used the same build folder, to
+write top-9's figures to runs/signoff.csv. The partition's run read
+SIGNOFF PASS (28 checks; record not applicable). The top's run failed its
+levels check: "plb_sweep: no run of its own has judged this GDS", because
+the partition's run, at work in the same folder, had emptied the
+partition's sign-off results while the top read them. So the top's
+figures from that run were not kept, runs/signoff.csv is unchanged, and
+the sign-off folders in the build now hold these two runs, not make
+signoff's. One ``--record`` run a level, one after the other, is left to
+do.
+
 Own checks (step 3)
 -------------------
 
