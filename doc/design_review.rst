@@ -215,7 +215,8 @@ reviews' findings.
        threads): spread 112.3 ps, SRAM pins inside the range, partitions
        29 to 57 ps early, 4,428 hold buffers (runs/top-8.rst). On
        top-9's: spread 112.5 ps, SRAM pins inside the range, partitions 29
-       to 57 ps early, 5,328 hold buffers (runs/top-9.rst)
+       to 57 ps early, 5,328 hold buffers (runs/top-9.rst); top-10's
+       (clean make signoff) the same (runs/top-10.rst)
    * - R-4
      - cfg_clk's delay chain stood in for causes that shift mode times
        without need.
@@ -241,7 +242,8 @@ reviews' findings.
      - top-7 sign-off: port skew 26.5 ps at SS (top-6b 79.3 ps, top-5d
        179.2 ps), under 46.9 ps; clocks passes. Top-8 sign-off: 46.5 ps,
        passes with 0.4 ps to spare (runs/top-8.rst). Top-9 sign-off, with
-       16 leaf buffers: 22.8 ps (runs/top-9.rst)
+       16 leaf buffers: 22.8 ps (runs/top-9.rst); top-10 the same
+       (runs/top-10.rst)
    * - R-6
      - Detailed routing started from 24,714 markers and stopped after three
        bounded iterations.
@@ -256,7 +258,8 @@ reviews' findings.
        at a clean reading.
      - top-6a and top-6b global routes: no overflow, M3 at 36% and 35%;
        top-6b's detailed route and both ECO rounds ended with no marker;
-       top-9 sign-off: routing, drc and lvs pass (runs/top-9.rst)
+       top-9 and top-10 sign-off: routing, drc and lvs pass
+       (runs/top-9.rst, runs/top-10.rst)
    * - R-7
      - The top read 2.60% and 2.53% at u_cell1.u_ram against 2.5%.
      - medium
@@ -266,8 +269,8 @@ reviews' findings.
        square, so top-7 sets them at a 12.5 um pitch in place of 25 um.
      - top-7 sign-off: ir 1.48% VDD and 1.39% VSS (top-6b 3.42% and 3.26%);
        make targets 1.86% and 1.57% with the partition. Top-8's clean make
-       signoff and top-9's read the same figures (runs/top-8.rst,
-       runs/top-9.rst)
+       signoff, top-9's and top-10's read the same figures
+       (runs/top-8.rst, runs/top-9.rst, runs/top-10.rst)
    * - R-8
      - The clock and ECO steps lived only in common files.
      - low

@@ -283,6 +283,16 @@ router's markers.
      - 0
      - 0 after the route; 0 after the top's ECO round
      - 6,717 (top), 5,328 hold buffers
+   * - top-10
+     - both
+     - 8376444 (flow of 61cde70), fresh clone, empty build folder, one make signoff THREADS=10
+     - both levels to GDS, full sign-off of each, hand-off, own checks: plb_sweep PASS and plb_top PASS, every own check passes; databases as top-9's
+     - +0.18 (top), +2.6 (partition)
+     - 0
+     - +7.6 (top), +1.8 (partition)
+     - 0
+     - 0 after the route; 0 after the top's ECO round
+     - 6,717 (top), 5,328 hold buffers
 
 Records:
 
@@ -316,5 +326,8 @@ Records:
 - ``top-9.rst``: the three steps of ``make signoff`` that signed both
   levels off (commits 817cfb9, 9af60b5, 61cde70), the top's new ECO
   rounds, the verdicts and the own checks.
+- ``top-10.rst``: one ``make signoff`` from a clean checkout of commit
+  8376444, which repeats top-9's databases and verdicts, and the
+  ``--record`` runs that wrote runs/signoff.csv.
 - ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
   surviving mutants' reasons, and the random draws.

@@ -42,9 +42,10 @@ and its three timing views, and the top's global-route and routed
 databases have the same SHA-256 as top-8's. The partition's GDS differs in
 1,116 bytes, starting at byte 18, where a GDSII file keeps its write date;
 that was not examined further. So the flow repeats at a fixed thread
-count here. Not run: one ``make signoff`` of 61cde70 from an empty build folder
-in a single command; by the same repeatability it would run steps 1 to 3
-in about 3 h 30 min.
+count here. One ``make signoff`` from an empty build folder in a single
+command ran later as top-10 (runs/top-10.rst, commit 8376444 with
+61cde70's flow): 2 h 29 min, the same databases, both levels SIGNOFF
+PASS.
 
 The top's ECO rounds
 --------------------
@@ -147,8 +148,8 @@ the partition's run, at work in the same folder, had emptied the
 partition's sign-off results while the top read them. So the top's
 figures from that run were not kept, runs/signoff.csv is unchanged, and
 the sign-off folders in the build now hold these two runs, not make
-signoff's. One ``--record`` run a level, one after the other, is left to
-do.
+signoff's. One ``--record`` run a level, one after the other, followed
+top-10 (runs/top-10.rst) and wrote runs/signoff.csv.
 
 Own checks (step 3)
 -------------------

@@ -9,21 +9,18 @@ packed pair lists on a 128-bit list stream. It is built in ASAP7 at
 1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
 partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
-![plb_top after detailed routing (run top-9): four partitions and the spine's SRAMs](runs/plb_top_final_small.png)
+![plb_top after detailed routing (runs top-9 and top-10, one database): four partitions and the spine's SRAMs](runs/plb_top_final_small.png)
 
-Both levels are signed off: `make signoff` of top-9 (runs/top-9.rst) read
-SIGNOFF PASS for the partition `plb_sweep` (29 checks) and SIGNOFF PASS for
-the top `plb_top` (30 checks), and every one of the project's own checks
-passed: flat timing, scan shift through all chains, the four-state run,
-the targets and the hand-off. Top-9 ran at 10 threads in one fresh clone
-with an empty build folder at its start, in three steps in the same
-folder: the build to the top's detailed route at commit 817cfb9, then
-`make signoff` at 9af60b5 (the top's new ECO rounds; its top failed
-routing, drc and lvs on a database saved without the router's patches),
-then `make signoff` at 61cde70, which passed. Make redid only the stages
-whose inputs had changed; one `make signoff` of 61cde70 from an empty
-folder in a single command was not run. The top's setup slack is +0.18 ps:
-it passes with nothing to spare. The specification's own targets for
+Both levels are signed off. One `make signoff` from a clean checkout
+(run top-10, runs/top-10.rst: commit 8376444, a fresh clone with an empty
+build folder, 10 threads, 2 h 29 min) read SIGNOFF PASS for the partition
+`plb_sweep` (29 checks) and SIGNOFF PASS for the top `plb_top` (30
+checks), and every one of the project's own checks passed: flat timing,
+scan shift through all chains, the four-state run, the targets and the
+hand-off. Its databases and views are byte for byte those of top-9
+(runs/top-9.rst), which first signed both levels off in three steps, so
+the flow repeats at a fixed thread count. The top's setup slack is +0.18
+ps: it passes with nothing to spare. The specification's own targets for
 partition taps, hold buffers and broadcast registers are still missed
 (below, and `signoff/pending`). The RTL is frozen (commit 13516e1).
 
@@ -31,18 +28,18 @@ Release 1.0 is commit 52e0a3b (runs/release-1.0.rst): its clean `make
 signoff` read SIGNOFF PASS for the partition and OPEN for the top, with ir,
 clocks and electrical open. Top-7 (commit b0b6ab4) and top-8 fixed ir and
 clocks at their causes, and top-9 electrical; the records are
-runs/top-closure.rst, runs/top-8.rst, runs/top-9.rst and
+runs/top-closure.rst, runs/top-8.rst, runs/top-9.rst, runs/top-10.rst and
 runs/release-1.0.rst.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
-level figures come from top-9's `make signoff` (commit 61cde70,
-runs/top-9.rst): each level's full `signoff run`, the project's own checks
-on the same databases, and scripts/clock_latency.tcl run on the top's
-final database after it. runs/signoff.csv still holds the figures recorded
-from route-3 and top-7, and top-9's record check found its figures within
-2% of them.
+level figures come from top-10's `make signoff` (commit 8376444,
+runs/top-10.rst): each level's full `signoff run`, the project's own
+checks on the same databases, and scripts/clock_latency.tcl run on the
+top's final database after it. Top-10's databases are top-9's, so its
+figures are top-9's; runs/signoff.csv holds the figures that `signoff run
+--record` wrote on top-10's databases.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -53,33 +50,33 @@ from route-3 and top-7, and top-9's record check found its figures within
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, each by its own MBIST_FAIL bit, and every 16-bit field | test=mbist_stuck on RTL and in each level's gatesim on its final netlist | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-9, signoff | met |
-| plb_sweep setup and hold, all modes | 0 ps | +2.6 ps at SS, +1.8 ps at FF | top-9, signoff | met |
-| plb_sweep static drop | 0.5% a rail | VDD 0.385%, VSS 0.179% | top-9, signoff | met |
-| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | top-9, signoff goals | met |
-| plb_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-9, signoff | met |
-| plb_top setup and hold, all modes | 0 ps | +0.18 ps at SS, +7.6 ps at FF | top-9, signoff | met, setup with nothing to spare |
-| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | top-9, signoff | met |
-| plb_top static drop | 2.5% a rail | VDD 1.48% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | top-9, signoff | met |
-| plb_top port skew, clock slew | 46.9 ps, 60 ps | 22.8 ps at SS (top-8 46.5 ps); 39.5 ps at TT | top-9, signoff | met |
-| plb_top slew | 0.32 ns | no pin over; worst 0.2875 ns at SS (top-8: 4 pins over) | top-9, signoff | met |
-| plb_top power, workload at TT | reported | 212.7 mW with its partitions | top-9, signoff | figure |
-| plb_top clock latency spread, registers at SS | 120 ps at most | 112.5 ps (371.3 to 483.8 ps) | top-9, scripts/clock_latency.tcl | met |
-| plb_top SRAM clock pins at SS | within the register range | 413.1 to 449.7 ps | top-9, scripts/clock_latency.tcl | met |
-| plb_top partition tap error at SS | 10 ps at most | partitions 29 to 57 ps early (185.6 to 214.3 ps against 242.9 ps) | top-9, scripts/clock_latency.tcl | open |
-| plb_top hold buffers | 3,000 at most | 5,328 (top-8 4,428, top-6b 6,898) | top-9, final database | open |
-| plb_top gate-level simulation | pass | 24 of 24 | top-9, signoff | met |
+| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-10, signoff | met |
+| plb_sweep setup and hold, all modes | 0 ps | +2.6 ps at SS, +1.8 ps at FF | top-10, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.385%, VSS 0.179% | top-10, signoff | met |
+| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | top-10, signoff goals | met |
+| plb_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-10, signoff | met |
+| plb_top setup and hold, all modes | 0 ps | +0.18 ps at SS, +7.6 ps at FF | top-10, signoff | met, setup with nothing to spare |
+| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | top-10, signoff | met |
+| plb_top static drop | 2.5% a rail | VDD 1.48% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | top-10, signoff | met |
+| plb_top port skew, clock slew | 46.9 ps, 60 ps | 22.8 ps at SS (top-8 46.5 ps); 39.5 ps at TT | top-10, signoff | met |
+| plb_top slew | 0.32 ns | no pin over; worst 0.2875 ns at SS (top-8: 4 pins over) | top-10, signoff | met |
+| plb_top power, workload at TT | reported | 212.7 mW with its partitions | top-10, signoff | figure |
+| plb_top clock latency spread, registers at SS | 120 ps at most | 112.5 ps (371.3 to 483.8 ps) | top-10, scripts/clock_latency.tcl | met |
+| plb_top SRAM clock pins at SS | within the register range | 413.1 to 449.7 ps | top-10, scripts/clock_latency.tcl | met |
+| plb_top partition tap error at SS | 10 ps at most | partitions 29 to 57 ps early (185.6 to 214.3 ps against 242.9 ps) | top-10, scripts/clock_latency.tcl | open |
+| plb_top hold buffers | 3,000 at most | 5,328 (top-8 4,428, top-6b 6,898) | top-10, final database | open |
+| plb_top gate-level simulation | pass | 24 of 24 | top-10, signoff | met |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized | route-1 | met |
-| plb_top own size | 16,000 planned, 32,000 locked | 35,518 synthesized (the merger's input FIFOs, see doc/spec.rst) | top-9 synthesis | within the locked 1.5 x 32,000 |
+| plb_top own size | 16,000 planned, 32,000 locked | 35,518 synthesized (the merger's input FIFOs, see doc/spec.rst) | top-10 synthesis | within the locked 1.5 x 32,000 |
 | line and branch coverage | 90% each | top 99.9% and 99.9%, partition 100% and 100% | signoff coverage | met |
 | mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | signoff mutants | met |
-| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 to 2.86 um to the spine | top-9, `make targets` | met |
-| SLVT share per level | 32% at most | 9.9% plb_sweep, 5.3% top | top-9, `make targets` | met |
+| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 to 2.86 um to the spine | top-10, `make targets` | met |
+| SLVT share per level | 32% at most | 9.9% plb_sweep, 5.3% top | top-10, `make targets` | met |
 | scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | `make targets` | met |
-| scan shift through every chain | all chains | 14 of 14, 84 of 84 | top-9, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
-| no control output unknown after reset | all | 0 of 9, 0 of 5 | top-9, `make xcheck-plb_sweep xcheck-plb_top` | met |
-| flat timing, both levels, all modes | 0 ps | setup +0.2 ps func and mbist, +1,159.0 ps shift (SS); hold +1.8 ps in each mode (FF) | top-9, `make flat-timing` | met |
-| static drop, partition plus top | 3% a rail | VDD 0.385% + 1.48% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-9, `make targets` | met |
+| scan shift through every chain | all chains | 14 of 14, 84 of 84 | top-10, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| no control output unknown after reset | all | 0 of 9, 0 of 5 | top-10, `make xcheck-plb_sweep xcheck-plb_top` | met |
+| flat timing, both levels, all modes | 0 ps | setup +0.2 ps func and mbist, +1,159.0 ps shift (SS); hold +1.8 ps in each mode (FF) | top-10, `make flat-timing` | met |
+| static drop, partition plus top | 3% a rail | VDD 0.385% + 1.48% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-10, `make targets` | met |
 | partition-facing registers within 40 um | all | 84 of 1,372 at 90 to 93 um | top-7, `make plb_top-check` | open |
 
 ## Using the repository
@@ -147,16 +144,17 @@ committed.
 
 ## Open items
 
-Both levels are signed off (top-9). `signoff/pending` lists the
+Both levels are signed off (top-9, and top-10 from a clean checkout).
+`signoff/pending` lists the
 specification's own targets that are still missed, with their causes.
 
 - The top's setup slack is +0.18 ps at SS (flat timing +0.2 ps), on
   u_sort.u_celltab's row service path through an 85-load select net. The
   ECO rounds stop at their first clean reading, so their 20 ps setup margin
   acts only within a round that repairs. The partition's hold is +1.8 ps.
-- The partition taps arrive 29 to 57 ps early at SS on top-9, as on top-8,
-  against a 10 ps target: the trunks are tuned on placement parasitics,
-  and the extracted wires are faster (the design review's C-1). A retune
+- The partition taps arrive 29 to 57 ps early at SS on top-10 and top-9,
+  as on top-8, against a 10 ps target: the trunks are tuned on placement
+  parasitics, and the extracted wires are faster (the design review's C-1). A retune
   on the extracted wires in the ECO (trial top-8t) brought them within
   18 ps; one delay buffer is 20 to 36 ps.
 - 5,328 hold buffers at the top against the specification's 3,000 (top-8
