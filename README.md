@@ -77,7 +77,7 @@ figures are top-9's; runs/signoff.csv holds the figures that `signoff run
 | no control output unknown after reset | all | 0 of 9, 0 of 5 | top-10, `make xcheck-plb_sweep xcheck-plb_top` | met |
 | flat timing, both levels, all modes | 0 ps | setup +0.2 ps func and mbist, +1,159.0 ps shift (SS); hold +1.8 ps in each mode (FF) | top-10, `make flat-timing` | met |
 | static drop, partition plus top | 3% a rail | VDD 0.385% + 1.48% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-10, `make targets` | met |
-| partition-facing registers within 40 um | all | 84 of 1,372 at 90 to 93 um | top-7, `make plb_top-check` | open |
+| partition-facing registers within 40 um | all | 84 of 1,372 further (top-7: 90 to 93 um; top-10 prints four at 91.2 to 92.7 um) | top-7 and top-10, `make plb_top-check` on the placement database | open |
 
 ## Using the repository
 
