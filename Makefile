@@ -109,7 +109,7 @@ build/$(1)/5_2_route.odb: build/$(1)/stamps/route
 	$$(call openroad_stage,$(1),route)
 
 build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl flow/eco_rounds.tcl flow/$(1)/eco.tcl)
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl flow/eco_rounds.tcl flow/eco_last.tcl flow/$(1)/eco.tcl)
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),eco)

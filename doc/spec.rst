@@ -805,9 +805,15 @@ partition clock pins are taken off the net first. The builder leaves its
 branch points where its topology puts them, over the SRAMs too, and
 legalizes them to the nearest row; moved off the SRAMs instead, they
 gathered at the bank rows' edges, far from their leaves (top-6b). It also
-repairs long wires before it balances. Each SRAM clock pin then gets a
-clock buffer of its own beside the nearest ungated leaf, on that leaf's
-input net.
+repairs long wires before it balances. The tree's branches are BUFx12;
+its leaves, which drive 20 registers or fewer (10 to 45 fF), are BUFx6f,
+as fast as a BUFx12 at that load for half its internal power. Each SRAM
+clock pin then gets a clock buffer of its own beside the nearest ungated
+leaf, on that leaf's input net. An SRAM clock pin (25 fF) takes longer to
+drive than a leaf's registers, so a buffer that arrives within 10 ps of
+the registers' latest tries larger cells on its net and smaller ones on
+the net one level above, and keeps the one nearest the registers' mean
+latency that makes no register later.
 
 Partition taps. A partition's registers see its clk pin's arrival plus its
 own insertion delay, which its slow view gives as 170.4 to 202.6 ps (mean

@@ -176,3 +176,5 @@ if {$eco_stopped} {
         file copy -force $::eco_routed $::build/$name.odb
     }
 }
+
+source flow/eco_last.tcl

@@ -318,7 +318,15 @@ set partition_clocks [detach_clock_pins $blackboxes]
 # The tree's nets get no non-default rule: with the builder's double
 # spacing, the incremental global route after repair stopped on an edge
 # usage of 65535 (GRT-0229, top-6a).
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable \
+# The leaves drive 20 registers or fewer, about 10 to 45 fF, where the
+# smaller cts_leaf_buffer is as fast as the tree's BUFx12 and takes half
+# its internal power: top-11i's 364 BUFx12 leaves took 4.1 mW of its
+# 6.8 mW clock network on the workload at TT, and on trial top-11j's tree
+# the same leaves in BUFx6f took 2.8 mW against 4.0 (clock activity on
+# every pin, placement estimate), with the registers' spread at 53.3 ps
+# against 63.7.
+clock_tree_synthesis -root_buf $cts_buffer -buf_list [list $cts_leaf_buffer $cts_buffer] -tree_buf $cts_buffer \
+    -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_enable \
     -macro_clustering_size $gate_clustering_size -macro_clustering_max_diameter $gate_clustering_diameter \
     -no_obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -418,4 +426,85 @@ foreach iterm $partition_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
+clock_latency_report clk SS
+
+# SRAM LEVEL
+# An SRAM's buffer hangs on its leaf's input net, so it arrives a buffer's
+# delay after that leaf's input, and an SRAM clock pin (25 fF) takes longer
+# to drive than a leaf's registers. With the leaves sized to their
+# registers (cts_leaf_buffer), trial top-11j's tree put four SRAM clock
+# pins 3 to 10 ps past the registers' latest arrival at SS, on the
+# placement estimate. An SRAM buffer that arrives later than sram_clock_guard
+# before the registers' latest therefore tries larger cells on its leaf's
+# net and smaller ones on the net one level above (sram_clock_cells), and
+# takes the one that brings its pin nearest the registers' mean without
+# making any register later (trial top-11k: the latest SRAM pin from 428.7
+# to 422.7 ps, the registers' 419.1 ps unchanged). Moving every SRAM buffer
+# up to two levels instead spread the registers from 53 to 70 ps in the
+# same trial: the upper nets took long branches.
+proc sram_pin {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    error "[$buffer getName] drives no SRAM"
+}
+
+proc level_sram_clocks {buffers cells guard} {
+    set registers [dict get [clock_latency_summary clk SS] registers]
+    set mean [dict get $registers mean]
+    set latest [dict get $registers max]
+    set moved 0
+    foreach buffer $buffers {
+        set arrival [get_property [sram_pin $buffer] arrival_max_rise]
+        if {$arrival <= $latest - $guard} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        set leaf_net [$input getNet]
+        set driver [$leaf_net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            continue
+        }
+        set up [[[$driver getInst] findITerm A] getNet]
+        set master [[$buffer getMaster] getName]
+        set best [list $leaf_net $master $arrival]
+        set best_error [expr {abs($arrival - $mean)}]
+        foreach net [list $leaf_net $up] net_cells [list [dict get $cells leaf] [dict get $cells up]] {
+            $input disconnect
+            $input connect $net
+            foreach cell $net_cells {
+                # A resized buffer's nets have no parasitics until estimated.
+                replace_cell [get_cells [$buffer getName]] $cell
+                estimate_parasitics -placement
+                set arrival [get_property [sram_pin $buffer] arrival_max_rise]
+                set registers_latest [dict get [clock_latency_summary clk SS] registers max]
+                if {abs($arrival - $mean) < $best_error && $registers_latest <= $latest + 0.5} {
+                    set best [list $net $cell $arrival]
+                    set best_error [expr {abs($arrival - $mean)}]
+                }
+            }
+        }
+        lassign $best net cell
+        $input disconnect
+        $input connect $net
+        replace_cell [get_cells [$buffer getName]] $cell
+        estimate_parasitics -placement
+        if {$net eq $up} {
+            incr moved
+        }
+        puts [format "%s: %s on %s, arrival %.1f ps at SS against the registers' mean %.1f and latest %.1f ps" \
+            [$buffer getName] $cell [$net getName] [get_property [sram_pin $buffer] arrival_max_rise] $mean $latest]
+    }
+    puts "SRAM level: $moved of [llength $buffers] SRAM buffers one level up"
+}
+
+set sram_buffers {}
+foreach inst [$chip_block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+        lappend sram_buffers $inst
+    }
+}
+level_sram_clocks $sram_buffers $sram_clock_cells $sram_clock_guard
 clock_latency_report clk SS

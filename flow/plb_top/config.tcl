@@ -68,6 +68,9 @@ set legalize_displacement {1000 250}   ;# um, no bound on this die: a cell may l
 # CLOCK TREE AND REPAIR
 set clock_wire_layer M5
 set cts_buffer BUFx12_ASAP7_75t_L
+set cts_leaf_buffer BUFx6f_ASAP7_75t_L    ;# the registers' leaves
+set sram_clock_guard 10.0             ;# ps before the registers' latest arrival
+set sram_clock_cells {leaf {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} up {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}}
 set gate_cluster_size 15               ;# registers a clock gate drives: the builder's leaf size
 set gate_clustering_size 20            ;# clock gates on one leaf of the gates' tree
 set gate_clustering_diameter 50.0      ;# um, the diameter of such a leaf
