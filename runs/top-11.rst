@@ -63,6 +63,21 @@ Runs
      - top-11h's route; the ECO gives a scan input that a reroute moved
        under zero one more hold buffer
      - 6, ECO
+   * - top-11j
+     - top-11h's placement; BUFx6f leaves in the register tree; SRAM
+       buffers on their leaf's net or the one above, nearest the registers'
+       mean within their range; the ECO reads its last reroute and repairs
+       hold under zero by slower threshold voltages
+     - 5, tree to sign-off (beside the release run's 10)
+   * - top-11k
+     - top-11j's placement and tree settings; three ways to level the SRAM
+       clock pins, each on the tree stage's database
+     - 4, tree
+   * - top-11l
+     - top-11j's ECO database; the last reroute read again with the
+       constraints read on its extraction, and setup repaired by faster
+       threshold voltages too
+     - 3, last reading, final stage, sign-off's slack check
 
 Tree and global route
 ---------------------
@@ -417,6 +432,143 @@ The taps reached their target on the extracted wires within two rounds.
 The rounds could not repair the list_ready paths of top-11a's placement
 (see top-11d) nor the clone test enables (see top-11f), and the run was
 stopped in round 3's reroute.
+
+Top-11j: BUFx6f leaves
+----------------------
+
+Sign-off's power table on top-11i put 4.1 of its 6.8 mW of clock network
+power in the register tree's 364 leaf buffers, all BUFx12. A leaf drives
+20 registers or fewer, about 10 to 45 fF, where a BUFx6f is as fast as a
+BUFx12 (25.6 against 25.5 ps at 23 fF in the TT tables) for half its
+internal energy (0.54 against 1.15 fJ). The tree builder takes it as its
+sink clustering buffer (``-sink_clustering_buffer``), and the branches
+stay BUFx12. On top-11h's placement, with clock activity on every pin and
+the placement estimate, the leaves took 2.8 mW against 4.0 mW, and the
+registers spread over 53.3 ps against 63.7 ps at SS after the tree (mean
+396.8 against 388.2 ps).
+
+The SRAM clock pins (25 fF each) then arrived up to 428.7 ps, past the
+registers' 419.1 ps. This run's first SRAM step put each SRAM buffer on
+its leaf's input net or the net above, whichever brought the pin nearer
+the registers' mean within their range: five moved up, and the extra
+branches on the upper nets took the registers' latest arrival from 419.1
+to 426.7 ps (spread 60.9 ps after the tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree, SS estimate
+     - registers 365.8 / 397.8 / 426.7 ps (spread 60.9), SRAMs 375.1 to
+       427.7 ps, 1,095 hold buffers, 6,399.1 um2
+   * - global route
+     - no overflow, setup +9.5 ps, hold +1.65 ps, 1,431 hold buffers
+   * - detailed route
+     - no violation
+   * - ECO round 1
+     - setup +7.6 ps, hold -22.2 ps, 115 slew and load violations, taps
+       -29.5, -26.3, -12.8 ps tuned
+   * - ECO round 2
+     - setup +16.8 ps, hold -7.7 ps, 0 violations, u_sweep3's tap +10.9 ps
+       tuned
+   * - ECO round 3
+     - setup +13.6 ps, hold -2.0 ps
+   * - last reroute
+     - setup +19.5 ps, hold -1.0 ps at u_mbist.issue_last_reg/SI;
+       scan_in_22_buffer from BUFx2 L to R gave +7.1 ps there and +1.4 ps
+       overall
+   * - final database, SS extraction
+     - registers 367.8 / 403.4 / 438.3 ps (spread 70.5), SRAMs 369.1 to
+       438.1 ps, taps +0.6 to +4.6 ps, 1,660 hold buffers, 40,685 cells,
+       6,489.9 um2
+
+Its full ``signoff run`` (6 jobs, top-10's partition run beside it) read
+SIGNOFF FAIL with 27 checks passed: slack failed on setup, -13.5 ps at SS
+in func and mbist from pos_valid to u_sort.u_pass.part_radius_sq[79]
+(9 endpoints, all partition radius copies and eop_pass), where the ECO's
+last reading had +19.5 ps; hold passed at +1.4 ps. levels and record failed
+as a trial's must. Power on the workload at TT: 211.94 mW (top-10
+212.66 mW, top-11i 213.14 mW); the top's own instances 56.65 mW against
+57.85 mW in top-11i, of which the clock network 5.58 mW. Clocks (port
+skew, clock slew), equiv, gatesim, drc, lvs, routing and ir passed.
+
+The register mean (403.4 ps against 400 ps) and spread (70.5 against
+66 ps) miss the specification's targets on this database; the SRAM step's
+upper-net branches are one cause (the spread was 53.3 ps after the tree
+without them).
+
+Top-11k: levelling the SRAM clock pins
+--------------------------------------
+
+Three SRAM steps on the tree stage's database of top-11j's settings, SS,
+placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers (min / mean / max, spread)
+     - SRAM clock pins
+     - time
+   * - none (leaf net, BUFx12)
+     - 365.8 / 396.8 / 419.1, 53.3
+     - 406.8 to 428.7
+     -
+   * - the net (leaf's, or up to two above) and cell nearest the mean, all
+       14
+     - 365.8 / 400.4 / 435.4, 69.6
+     - 393.3 to 414.5
+     - 755 s
+   * - another free leaf within 40 um, nearest the mean
+     - unchanged
+     - 408.5 to 428.0
+     - 7 s
+   * - only a buffer within 10 ps of the registers' latest: larger cells on
+       its leaf's net, smaller ones a level up, kept only if no register
+       gets later
+     - 365.8 / 398.0 / 419.1, 53.3
+     - 386.4 to 422.7
+     - about 3 min
+
+The last one is the commit's (flow/plb_top/clock.tcl, SRAM LEVEL). The
+release run's tree with it read registers 379.7 to 425.6 ps and SRAM pins
+390.9 to 417.8 ps.
+
+Top-11l: the last reroute's setup
+---------------------------------
+
+Top-11j's ECO had read the constraints once, on the routed database before
+any extraction, and at_mean_arrival (sign-off's sdc.tcl) chose each port
+delay's reference register there. Read again on the last reroute's
+extraction the same database gave -6.4 ps, against sign-off's -13.5 ps:
+sign-off chooses the register at one corner, the ECO at SS and FF
+together. The last reading now reads the constraints again, and repairs
+setup below the target by faster threshold voltages (R to L to SL) as it
+repairs hold by slower ones, on the same extraction and without new wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim (ps)
+     - cells swapped
+     - the ECO's reading
+     - sign-off's slack check
+   * - +5 (the setup target)
+     - 8
+     - +6.0 ps setup, +1.4 ps hold
+     - FAIL, -1.1 ps (5 endpoints)
+   * - +15 (target and a 10 ps margin)
+     - 21
+     - +15.6 ps setup, +1.4 ps hold
+     - PASS, setup +8.5 ps, hold +1.4 ps
+
+The gap between the two readings was 7.1 ps before and after the repair,
+so the top's last reading aims 10 ps above the setup target
+(eco_last_margin, flow/plb_top/eco.tcl). The same step on top-11i's ECO
+database repaired its two merger scan inputs (-4.17 to +6.68 ps and
+-0.54 to +7.42 ps) by their launching flops from L to R, with setup
+unchanged at +12.4 ps.
 
 Partition ECO target (sweep-11a)
 --------------------------------

@@ -3,8 +3,8 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $build/6_final.odb
-read_sdc constraints/$block.shift.sdc
 read_spef $build/6_final.spef
+read_sdc constraints/$block.shift.sdc
 
 # A path's start or end as the integration notes name it: the port, or the
 # instance of the pin
