@@ -210,8 +210,8 @@ reviews' findings.
        (see runs/top-closure.rst). For release 1.1 each gate is cloned to
        at most 15 registers, the gates' tree is clustered like the
        registers', the scan chains take each gate's registers together,
-       and the hold margin is 2 ps (runs/hold-buffers.rst,
-       runs/top-11.rst).
+       the tree's leaves are BUFx6f, and the hold margin is 2 ps
+       (runs/hold-buffers.rst, runs/top-11.rst).
      - scripts/clock_latency.tcl on top-7's final database: register
        spread 117.0 ps at SS (top-6b 174.3 ps), SRAM pins inside the
        register range, partitions 18 to 38 ps early at SS; 4,405 hold
@@ -221,7 +221,10 @@ reviews' findings.
        top-9's: spread 112.5 ps, SRAM pins inside the range, partitions 29
        to 57 ps early, 5,328 hold buffers (runs/top-9.rst); top-10's
        (clean make signoff) the same (runs/top-10.rst). Trial top-11f at
-       global route: spread 65.1 ps, 1,355 hold buffers (runs/top-11.rst)
+       global route: spread 65.1 ps, 1,355 hold buffers (runs/top-11.rst).
+       Release-1.1 (clean make signoff): spread 60.3 ps, mean 403.5 ps
+       against 400 ps, SRAM pins inside the range, taps +1.0 to +6.1 ps,
+       1,531 hold buffers (runs/release-1.1.rst)
    * - R-4
      - cfg_clk's delay chain stood in for causes that shift mode times
        without need.
@@ -264,8 +267,8 @@ reviews' findings.
        it (flow/eco_rounds.tcl), and they stop only at +5 ps of setup.
      - top-6a and top-6b global routes: no overflow, M3 at 36% and 35%;
        top-6b's detailed route and both ECO rounds ended with no marker;
-       top-9 and top-10 sign-off: routing, drc and lvs pass
-       (runs/top-9.rst, runs/top-10.rst)
+       top-9, top-10 and release-1.1 sign-off: routing, drc and lvs pass
+       (runs/top-9.rst, runs/top-10.rst, runs/release-1.1.rst)
    * - R-7
      - The top read 2.60% and 2.53% at u_cell1.u_ram against 2.5%.
      - medium
@@ -303,7 +306,8 @@ reviews' findings.
        registers within 40 um on trial top-11a's placement (84 at 90 to
        93 um on top-7's and top-10's). The locked bench, coverage and
        mutants pass on the changed RTL.
-     - make plb_top-check (passes on top-11a's placement)
+     - make plb_top-check (passes on top-11a's placement and in
+       release-1.1's make signoff)
    * - F-2
      - The sort channels beside the cell tables may be over 60% full.
      - high
@@ -350,7 +354,8 @@ reviews' findings.
        early and choosing the last buffer's cell, which also speeds a late
        tap by a few picoseconds: trial top-11a's four taps ended within
        2.2 ps of their target after two rounds.
-     - top-6b clock-tree log; runs/top-11.rst
+     - top-6b clock-tree log; runs/top-11.rst; release-1.1's taps +1.0 to
+       +6.1 ps at SS (runs/release-1.1.rst)
    * - C-2
      - The tap is tuned at SS only, so the partitions run early at FF.
      - high

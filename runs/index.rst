@@ -353,6 +353,48 @@ router's markers.
      - 0
      - 0 after each ECO round
      - 6,516, 1,584 hold buffers
+   * - top-11j
+     - plb_top
+     - 78cbd0c's tree with the first SRAM step, on top-11h's placement
+     - tree to full sign-off: SIGNOFF FAIL (slack setup, levels, record)
+     - -13.5 (9 endpoints)
+     - -31.2
+     - +1.4
+     - 0
+     - 0 after each ECO round
+     - 6,490, 1,660 hold buffers
+   * - top-11k
+     - plb_top
+     - SRAM steps on top-11j's tree settings
+     - tree
+     - see runs/top-11.rst
+     -
+     -
+     -
+     -
+     - 6,399 after the tree
+   * - top-11l
+     - plb_top
+     - 70a6699's last reading on top-11j's ECO database
+     - last reading, final, sign-off slack only: PASS
+     - +8.5
+     - 0
+     - +1.4
+     - 0
+     - not run
+     - 6,490
+   * - release-1.1
+     - both
+     - 78cbd0c, fresh clone, empty build, 10 threads
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top 29 passed, record
+       failed (figures moved from top-10's), SIGNOFF PASS (29 checks; record not applicable, as it wrote the figures) with
+       ``--record``
+     - plb_sweep +8.4, plb_top +22.6, flat +8.4
+     - 0
+     - +2.5, +0.55, flat +0.5
+     - 0
+     - 0
+     - plb_sweep 3,821, plb_top 6,489 (1,531 hold buffers)
 
 Records:
 

@@ -34,7 +34,7 @@ The two GDS files differ from top-9's only in the dates of their BGNLIB
 and BGNSTR records: a record-by-record comparison that left those dates
 out found 4,084,062 records (plb_sweep) and 11,776,897 records (plb_top),
 each equal to top-9's, in files of the same size. So every figure below is
-top-9's, and the layout picture runs/plb_top_final_small.png (drawn from
+top-9's, and the layout picture runs/plb_top_final_small_top9.png (drawn from
 top-9's final database) shows this database too.
 
 The top's ECO read the same rounds as top-9's step 3: round 1 at setup

@@ -184,7 +184,7 @@ Own checks (step 3)
        ps less the view's 186.9 ps), 29 to 57 ps early; 5,328 hold
        buffers
 
-The layout picture runs/plb_top_final_small.png is this run's final
+The layout picture runs/plb_top_final_small_top9.png is this run's final
 database (flow/image.tcl, resolution 0.4).
 
 What is left

@@ -9,43 +9,39 @@ packed pair lists on a 128-bit list stream. It is built in ASAP7 at
 1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
 partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
-![plb_top after detailed routing (runs top-9 and top-10, one database): four partitions and the spine's SRAMs](runs/plb_top_final_small.png)
+![plb_top after detailed routing (run release-1.1): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small.png)
 
-Both levels are signed off at commit 8376444, which stays the signed-off
-design until release 1.1's `make signoff` passes. The commits after it
-carry release 1.1's changes (below, "Release 1.1 in progress"), which have
-been run as trials up to the top's ECO (runs/top-11.rst) and not yet
-through `make signoff`.
+Release 1.1 is the commit that adds runs/release-1.1.rst. Its run,
+release-1.1, is `make THREADS=10 signoff` of commit 78cbd0c from a fresh
+clone with an empty build folder (3 h 45 min). The release commit adds to
+78cbd0c only the figures recorded from that run (runs/signoff.csv) and
+the records and notes, so its flow and databases are 78cbd0c's. In that
+run the partition `plb_sweep` read SIGNOFF PASS (29 checks). The top
+`plb_top` passed 29 checks and failed only record, since its figures had
+moved from top-10's in runs/signoff.csv as the design changed. `signoff
+run --record` on the same databases then read SIGNOFF PASS for the top
+(29 checks; record not applicable, as it wrote the figures) and
+SIGNOFF PASS (28 checks; record not applicable) for the partition, and wrote runs/signoff.csv. Every own
+check passed except `make clock-targets` on one target: the top's
+register mean latency is 403.5 ps at SS against the specification's
+400 ps (spread 60.3 ps against 66 ps, met). A clean `make signoff` of the
+release commit itself has not been run.
 
-One `make signoff` from a clean checkout
-(run top-10, runs/top-10.rst: commit 8376444, a fresh clone with an empty
-build folder, 10 threads, 2 h 29 min) read SIGNOFF PASS for the partition
-`plb_sweep` (29 checks) and SIGNOFF PASS for the top `plb_top` (30
-checks), and every one of the project's own checks passed: flat timing,
-scan shift through all chains, the four-state run, the targets and the
-hand-off. Its databases and views are byte for byte those of top-9
-(runs/top-9.rst), which first signed both levels off in three steps, so
-the flow repeats at a fixed thread count. The top's setup slack is +0.18
-ps: it passes with nothing to spare. The specification's own targets for
-partition taps, hold buffers and broadcast registers are still missed
-(below, and `signoff/pending`). The RTL is frozen (commit 13516e1).
-
-Release 1.0 is commit 52e0a3b (runs/release-1.0.rst): its clean `make
-signoff` read SIGNOFF PASS for the partition and OPEN for the top, with ir,
-clocks and electrical open. Top-7 (commit b0b6ab4) and top-8 fixed ir and
-clocks at their causes, and top-9 electrical; the records are
-runs/top-closure.rst, runs/top-8.rst, runs/top-9.rst, runs/top-10.rst and
-runs/release-1.0.rst.
+Release 1.0 is commit 52e0a3b (runs/release-1.0.rst). Top-10 (commit
+8376444, runs/top-10.rst), a clean `make signoff` that signed both levels
+off with setup +0.18 ps at the top, is release 1.1's baseline. The earlier
+records are runs/top-closure.rst and runs/top-8.rst to runs/top-11.rst.
+The RTL is frozen (commit 13516e1), with one recorded exception for the
+partition copies of the pass settings (doc/spec.rst, RTL freeze).
 
 ## Targets and results
 
 Bench figures come from `signoff run --only bench` on the frozen RTL. The
-level figures come from top-10's `make signoff` (commit 8376444,
-runs/top-10.rst): each level's full `signoff run`, the project's own
-checks on the same databases, and scripts/clock_latency.tcl run on the
-top's final database after it. Top-10's databases are top-9's, so its
-figures are top-9's; runs/signoff.csv holds the figures that `signoff run
---record` wrote on top-10's databases.
+level figures come from run release-1.1 (runs/release-1.1.rst): each
+level's full `signoff run` in its `make signoff`, the project's own checks
+on the same databases, and scripts/clock_latency.tcl run on the top's
+final database after it. runs/signoff.csv holds the figures that `signoff
+run --record` wrote on release-1.1's databases.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -56,72 +52,101 @@ figures are top-9's; runs/signoff.csv holds the figures that `signoff run
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, each by its own MBIST_FAIL bit, and every 16-bit field | test=mbist_stuck on RTL and in each level's gatesim on its final netlist | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-10, signoff | met |
-| plb_sweep setup and hold, all modes | 0 ps | +2.6 ps at SS, +1.8 ps at FF | top-10, signoff | met |
-| plb_sweep static drop | 0.5% a rail | VDD 0.385%, VSS 0.179% | top-10, signoff | met |
-| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | top-10, signoff goals | met |
-| plb_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-10, signoff | met |
-| plb_top setup and hold, all modes | 0 ps | +0.18 ps at SS, +7.6 ps at FF | top-10, signoff | met, setup with nothing to spare |
-| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | top-10, signoff | met |
-| plb_top static drop | 2.5% a rail | VDD 1.48% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | top-10, signoff | met |
-| plb_top port skew, clock slew | 46.9 ps, 60 ps | 22.8 ps at SS (top-8 46.5 ps); 39.5 ps at TT | top-10, signoff | met |
-| plb_top slew | 0.32 ns | no pin over; worst 0.2875 ns at SS (top-8: 4 pins over) | top-10, signoff | met |
-| plb_top power, workload at TT | reported | 212.7 mW with its partitions | top-10, signoff | figure |
-| plb_top clock latency spread, registers at SS | 120 ps at most | 112.5 ps (371.3 to 483.8 ps) | top-10, scripts/clock_latency.tcl | met |
-| plb_top SRAM clock pins at SS | within the register range | 413.1 to 449.7 ps | top-10, scripts/clock_latency.tcl | met |
-| plb_top partition tap error at SS | 10 ps at most | partitions 29 to 57 ps early (185.6 to 214.3 ps against 242.9 ps) | top-10, scripts/clock_latency.tcl | open |
-| plb_top hold buffers | 3,000 at most | 5,328 (top-8 4,428, top-6b 6,898) | top-10, final database | open |
-| plb_top gate-level simulation | pass | 24 of 24 | top-10, signoff | met |
+| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release-1.1, signoff | met |
+| plb_sweep setup and hold, all modes | 0 ps | +8.4 ps at SS, +2.5 ps at FF (top-10: +2.6, +1.8) | release-1.1, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.384%, VSS 0.179% | release-1.1, signoff | met |
+| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | release-1.1, signoff goals | met |
+| plb_top sign-off | SIGNOFF PASS | 29 checks passed and record failed in the run (figures moved from top-10's); SIGNOFF PASS (29 checks; record not applicable, as it wrote the figures) with `--record` on its databases | release-1.1, signoff | met |
+| plb_top setup and hold, all modes | 0 ps | +22.6 ps at SS, +0.55 ps at FF (top-10: +0.18, +7.6) | release-1.1, signoff | met |
+| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | release-1.1, signoff | met |
+| plb_top static drop | 2.5% a rail | VDD 1.47% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | release-1.1, signoff | met |
+| plb_top port skew, clock slew | 46.9 ps, 60 ps | 20.1 ps at SS (top-10 22.8 ps); 28.9 ps at TT (top-10 39.5 ps) | release-1.1, signoff | met |
+| plb_top slew | 0.32 ns | no pin over; worst 0.265 ns at SS | release-1.1, signoff | met |
+| plb_top power, workload at TT | reported; release 1.1: not above top-10's | 211.94 mW with its partitions (top-10 212.66 mW) | release-1.1, signoff | met |
+| plb_top register clock latency at SS | mean 400 ps, spread 66 ps at most | mean 403.5 ps, spread 60.3 ps (375.3 to 435.6 ps; top-10 429.8 and 112.5 ps) | release-1.1, `make clock-targets` | spread met, mean open |
+| plb_top SRAM clock pins at SS | within the register range | 385.6 to 426.3 ps | release-1.1, `make clock-targets` | met |
+| plb_top partition tap error at SS | 10 ps at most | +1.0 to +6.1 ps (top-10: 29 to 57 ps early) | release-1.1, `make clock-targets` | met |
+| plb_top hold buffers | 3,000 at most | 1,531 (top-10 5,328) | release-1.1, final database | met |
+| plb_top gate-level simulation | pass | 24 of 24 | release-1.1, signoff | met |
 | plb_sweep size | 26,000 cells planned | 25,062 synthesized | route-1 | met |
-| plb_top own size | 16,000 planned, 32,000 locked | 35,518 synthesized (the merger's input FIFOs, see doc/spec.rst) | top-10 synthesis | within the locked 1.5 x 32,000 |
+| plb_top own size | 16,000 planned, 32,000 locked | 35,678 synthesized (the merger's input FIFOs and the partition copies, see doc/spec.rst) | release-1.1 synthesis | within the locked 1.5 x 32,000 |
 | line and branch coverage | 90% each | top 99.9% and 99.9%, partition 100% and 100% | signoff coverage | met |
 | mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | signoff mutants | met |
-| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 to 2.86 um to the spine | top-10, `make targets` | met |
-| SLVT share per level | 32% at most | 9.9% plb_sweep, 5.3% top | top-10, `make targets` | met |
-| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 294 to 295 at the top | `make targets` | met |
-| scan shift through every chain | all chains | 14 of 14, 84 of 84 | top-10, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
-| no control output unknown after reset | all | 0 of 9, 0 of 5 | top-10, `make xcheck-plb_sweep xcheck-plb_top` | met |
-| flat timing, both levels, all modes | 0 ps | setup +0.2 ps func and mbist, +1,159.0 ps shift (SS); hold +1.8 ps in each mode (FF) | top-10, `make flat-timing` | met |
-| static drop, partition plus top | 3% a rail | VDD 0.385% + 1.48% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-10, `make targets` | met |
-| partition-facing registers within 40 um | all | 84 of 1,372 further (top-7: 90 to 93 um; top-10 prints four at 91.2 to 92.7 um) | top-7 and top-10, `make plb_top-check` on the placement database | open |
+| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 um to the spine | release-1.1, `make targets` | met |
+| SLVT share per level | 32% at most | 9.9% plb_sweep, 5.5% top | release-1.1, `make targets` | met |
+| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 297 to 298 at the top | release-1.1, `make targets` | met |
+| scan shift through every chain | all chains | 14 of 14, 84 of 84 | release-1.1, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| no control output unknown after reset | all | 0 of 9, 0 of 5 | release-1.1, `make xcheck-plb_sweep xcheck-plb_top` | met |
+| flat timing, both levels, all modes | 0 ps; release 1.1: +5 ps setup | setup +8.4 ps func and mbist, +1,158.9 ps shift (SS); hold +0.5 ps func and shift, +0.8 ps mbist (FF) | release-1.1, `make flat-timing` | met |
+| static drop, partition plus top | 3% a rail | VDD 0.384% + 1.47% = 1.86%, VSS 0.179% + 1.39% = 1.57% | release-1.1, `make targets` | met |
+| partition-facing registers within 40 um | all | 1,372 of 1,372 (top-10: 84 at 90 to 93 um) | release-1.1, `make plb_top-check` on the placement database | met |
 
-## Release 1.1 in progress
+## Release 1.1
 
 Release 1.1 is top-10's design with the top's clock distribution, hold
-repair and setup margin recovered. A reading of top-10's hold buffers by
-the paths that they fix (runs/hold-buffers.rst, `make hold-buffers`)
-found 4,165 of the 5,328 on scan hops, most of which met hold without a
-buffer by less than the 10 and 15 ps repair margins, and the worst between
-the registers of different clock gates. The changes so far, each tried in
-runs/top-11.rst:
+repair, setup margin and clock power recovered. It started from a reading
+of top-10's 5,328 hold buffers by the paths that they fix
+(runs/hold-buffers.rst, `make hold-buffers`): 4,165 sat on scan hops, most
+of which met hold without a buffer by less than the 10 and 15 ps repair
+margins, and the worst joined registers behind different clock gates. The
+changes since top-10, each tried in runs/top-11.rst:
 
 - F-1: one copy of the start pulse and the list radius for each partition,
   in its port band (an RTL change recorded in the specification, RTL
-  freeze); `make plb_top-check` passes on the trial placements.
-- Each clock gate is cloned to at most 15 registers, the gates' tree is
-  clustered like the registers', and the scan chains take each gate's
-  registers together; the specification (Top clock structure) states the
-  register tree's latency and spread targets and derives them.
+  freeze).
+- The register tree: each clock gate cloned to at most 15 registers, the
+  gates' tree clustered like the registers', BUFx6f leaves in place of
+  BUFx12 (half the internal power at a leaf's load), the builder's late
+  delay buffers in the gates' tree taken out at global route, and an SRAM
+  clock buffer that arrives late tried on larger cells or a level up. The
+  specification (Top clock structure) states and derives the latency and
+  spread targets.
+- The scan chains take each clock gate's registers together.
 - A 2 ps hold margin at every stage, under a scan hop's own 3 ps.
-- The ECO rounds tune the partition taps on the extracted wires, with a
-  step of 1 to 5 ps, and stop only at +5 ps of setup at both levels; the
-  partition's rounds keep the routed database when they stop at a reading,
-  as the top's did.
+- The ECO rounds tune the partition taps on the extracted wires in steps
+  of 1 to 5 ps, stop only at +5 ps of setup at both levels, keep the
+  routed database when they stop at a reading, and read the last reroute
+  and repair hold that it leaves under zero by slower threshold voltages,
+  without new wires.
 - `make clock-targets` (latency, spread, taps, SRAM clock pins, hold
   buffers) and the floorplan checks of both levels join `make signoff`'s
-  own checks, each with its bad inputs.
+  own checks, each with its bad inputs. `make integration-figures` writes
+  the hand-off notes' layout tables from a build.
 
-On trial top-11i's final top database (runs/top-11.rst; top-10's partition
-views), against top-10: register latency 386.6 ps mean and 64.2 ps spread
-(429.8 and 112.5 ps), partition taps +1.4 to +4.5 ps from their target
-(-29 to -58 ps), 1,584 hold buffers (5,328) and 6,516 um2 of cells
-(6,717 um2). Its sign-off reads setup +12.4 ps (+0.18 ps). What still stops a
-release: the ECO rounds do not yet end on a clean reading at the top,
-since each reroute moves a few scan inputs of the merger under zero hold
-(top-11i's sign-off misses hold by 4.2 ps on two), the block's power is
-213.14 mW against top-10's 212.66 mW (clock network 6.80 against
-6.33 mW), and the SRAM clock pins end 0.8 ps past the registers' latest
-arrival.
+Top-10 against release-1.1 (runs/release-1.1.rst; top-10's figures from
+runs/top-10.rst and its sign-off run):
+
+| figure | top-10 | release-1.1 |
+|---|---|---|
+| hold buffers at the top | 5,328 | 1,531 |
+| the top's cells, cell area | 43,388, 6,717.2 um2 | 40,617, 6,489.3 um2 |
+| clock buffers at the top (and clock gates) | 1,102 (83) | 1,476 (331) |
+| register clock latency at SS, mean and spread | 429.8 ps, 112.5 ps | 403.5 ps, 60.3 ps |
+| partition taps against their target, SS | -29.0 to -57.7 ps | +1.0 to +6.1 ps |
+| partition setup and hold | +2.6 ps, +1.8 ps | +8.4 ps, +2.5 ps |
+| top setup and hold | +0.18 ps, +7.6 ps | +22.6 ps, +0.55 ps |
+| flat timing setup and hold | +0.2 ps, +1.8 ps | +8.4 ps, +0.5 ps |
+| power on the workload at TT, block | 212.66 mW | 211.94 mW |
+| power, the top's own instances | 57.36 mW | 56.64 mW |
+| power, the top's clock network (buffers, gates, loads) | 6.31 mW | 5.53 mW |
+
+What stays open in release 1.1:
+
+- The register mean latency is 403.5 ps at SS against the specification's
+  400 ps (`make clock-targets` fails on it alone). The BUFx6f leaves that
+  brought the clock power down added about 9 ps at the tree (388.2 to
+  396.8 ps on trial top-11j's placement estimate); top-11i, with BUFx12
+  leaves, read 386.6 ps on its final database and 213.14 mW.
+- Hold at the top is +0.55 ps at FF, and flat hold +0.5 ps: the rounds'
+  2 ps margin and the threshold-voltage repair of the last reroute aim at
+  zero, not at a margin.
+- The ECO reads the constraints once, on the routed database before any
+  extraction, so the register that each port delay counts from is chosen
+  without parasitics; on trial top-11j its last reading was 33 ps more
+  optimistic than sign-off on the input paths (sign-off -13.5 ps). The
+  commits after the release read them again on the last extraction and
+  repair setup there as well (trial top-11l: sign-off +8.5 ps); they have
+  not been through `make signoff`.
 
 ## Using the repository
 
@@ -156,6 +181,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   and run tables from the final databases, views, map, budgets and
   sign-off runs in `build/`, and fails on a missing, stale or unparsed
   input (`make test-integration-figures` runs it on six broken inputs).
+  doc/integration_figures.rst is that file from release-1.1's build, as
+  written. `scripts/clock_image.tcl` (with `OUT=FILE.png`) draws a
+  level's clock nets from its final database.
 - `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
   partition and then the top, gathers the hand-off views, and then runs the
   project's own checks: scan shift
@@ -197,34 +225,14 @@ committed.
 
 ## Open items
 
-Both levels are signed off (top-9, and top-10 from a clean checkout).
-`signoff/pending` lists the
-specification's own targets that are still missed, with their causes.
-The items below describe top-10, the signed-off design. Release 1.1's
-changes (above) address the first five; their trials are in
-runs/top-11.rst, and they count only once a clean `make signoff` of the
-release commit shows them.
+`signoff/pending` lists the specification's own targets that are still
+missed, with their causes. Release 1.1's are in its section above: the
+register mean latency (403.5 ps against 400 ps), thin hold margins at the
+top and flat (+0.55 and +0.5 ps), and the ECO's reading of the port
+delays before extraction. Top-10's setup margin, tap error, hold-buffer
+count, broadcast registers and the partition rounds' saved database are
+closed in release-1.1 (table above). These stay open from before:
 
-- The top's setup slack is +0.18 ps at SS (flat timing +0.2 ps), on
-  u_sort.u_celltab's row service path through an 85-load select net. The
-  ECO rounds stop at their first clean reading, so their 20 ps setup margin
-  acts only within a round that repairs. The partition's hold is +1.8 ps.
-- The partition taps arrive 29 to 57 ps early at SS on top-10 and top-9,
-  as on top-8, against a 10 ps target: the trunks are tuned on placement
-  parasitics, and the extracted wires are faster (the design review's C-1). A retune
-  on the extracted wires in the ECO (trial top-8t) brought them within
-  18 ps; one delay buffer is 20 to 36 ps.
-- 5,328 hold buffers at the top against the specification's 3,000 (top-8
-  4,428); the ECO rounds' 15 ps hold margin added about 900, and the gated
-  registers spread over 112 ps, following the clock gates' own arrivals.
-- The partition's rounds (flow/eco_rounds.tcl) still save the extracted
-  database, without the router's patches, if they stop at a clean
-  reading; the top's rounds keep the routed database instead. The
-  partition's rounds have repaired and routed in every run so far, so it
-  has not arisen there.
-- 84 registers that feed all four partitions stand 90 to 93 um from one of
-  them, against the plan's 40 um; one copy per partition needs an RTL
-  change.
 - A pass whose cell counts spread by one around four takes 9,489 cycles, over
   the 9,000 of the four-per-cell goal, as the design review expected (DR-2).
 - The bench checks the list stream's order as doc/interface.rst (List stream
