@@ -130,6 +130,23 @@ proc read_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
+# The constraints again once the wires are extracted: each port delay
+# counts from the register that at_mean_arrival finds nearest the mean
+# clock arrival when the constraints are read, and sign-off finds it on the
+# extraction. Read on a routed database without parasitics, the ECO's
+# reference put the input paths 26 ps on the optimistic side in trial
+# top-11j (its last reroute read setup +19.5 ps, -6.4 ps with the
+# constraints read again, and sign-off -13.5 ps, pos_valid to a
+# partition's radius copy). The ECO's last reading and the final stage's
+# reports read them again; the rounds do not, since OpenSTA may crash once
+# an input delay with a reference pin has been replaced (sign-off's
+# sdc.tcl).
+proc read_extracted_constraints {} {
+    global block
+    read_sdc constraints/$block.func.sdc
+    free_mode_ports
+}
+
 proc load_stage {name corners} {
     global build
     read_libraries $corners

@@ -18,7 +18,10 @@
 #   eco_reroute_hold  1 to give a scan input that a round's reroute moved
 #                     under zero hold one more hold buffer than the repair
 #                     asks for, since its estimate has just proved wrong
-foreach {name default} {eco_setup_target 0 eco_setup_margin 0 eco_reroute_hold 0} {
+#   eco_last_margin   the setup (ps) above eco_setup_target that the
+#                     threshold-voltage repair of the last reroute aims for
+#                     (flow/eco_last.tcl)
+foreach {name default} {eco_setup_target 0 eco_setup_margin 0 eco_reroute_hold 0 eco_last_margin 0} {
     if {![info exists $name]} {
         set $name $default
     }

@@ -28,6 +28,7 @@ write_spef $build/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
+read_extracted_constraints
 report_clock_skew
 report_clock_latency
 report_worst_slack -max

@@ -4,8 +4,11 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $build/6_final.odb
-read_sdc constraints/$block.$mode.sdc
+# The constraints after the parasitics, so that each port delay counts from
+# the register nearest the mean clock arrival on the extraction, as in
+# sign-off.
 read_spef $build/6_final.spef
+read_sdc constraints/$block.$mode.sdc
 
 set odb_sum [lindex [exec sha256sum $build/6_final.odb] 0]
 file mkdir $build/budgets

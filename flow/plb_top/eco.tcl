@@ -339,6 +339,16 @@ set eco_reroute_hold 1
 # violation. They now stop only at +5 ps or more.
 set eco_setup_target 5
 
+# LAST REROUTE
+# Sign-off picks the register that each port delay counts from at one
+# corner, and the ECO at SS and FF together: on trial top-11j's last
+# reroute, read again on its extraction, the ECO read the input paths
+# 7.1 ps better than sign-off did, before and after their repair (-6.4
+# against -13.5 ps, and +6.0 against -1.1 ps, trial top-11l). The
+# threshold-voltage repair of the last reroute therefore aims 10 ps above
+# the setup target.
+set eco_last_margin 10
+
 # ROUNDS
 # Every wire is routed again in a round. Rerouting only the nets that the
 # repair touched left the router with broken connections on untouched nets

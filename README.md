@@ -11,7 +11,7 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 ![plb_top after detailed routing (run release-1.1): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small.png)
 
-Release 1.1 is the commit that adds runs/release-1.1.rst. Its run,
+Release 1.1 is commit fe010e9, which adds runs/release-1.1.rst. Its run,
 release-1.1, is `make THREADS=10 signoff` of commit 78cbd0c from a fresh
 clone with an empty build folder (3 h 45 min). The release commit adds to
 78cbd0c only the figures recorded from that run (runs/signoff.csv) and
@@ -144,9 +144,10 @@ What stays open in release 1.1:
   extraction, so the register that each port delay counts from is chosen
   without parasitics; on trial top-11j its last reading was 33 ps more
   optimistic than sign-off on the input paths (sign-off -13.5 ps). The
-  commits after the release read them again on the last extraction and
-  repair setup there as well (trial top-11l: sign-off +8.5 ps); they have
-  not been through `make signoff`.
+  commits after fe010e9 read them again on the last extraction and repair
+  setup there as well, aiming 10 ps above the target (trial top-11l:
+  sign-off +8.5 ps). They are not part of release 1.1 and have not been
+  through `make signoff`.
 
 ## Using the repository
 
