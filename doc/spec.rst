@@ -782,10 +782,13 @@ A BUFx12 every 100 um of clock wire delays the clock by 46 ps a stage at SS
 (35 ps in the buffer and 11 ps in the wire, on top-10's extracted trunks),
 and the pin and the root buffer take 70 ps. A free register's shortest
 possible latency is therefore 70 + 3.2 x 46 + 40 (a leaf buffer and its
-cluster) = about 260 ps; a gated register adds its clock gate and the
-builder's buffer below it, about 100 ps, and the builder balances every
-register to the slowest branch. The register tree's target is a mean
-latency of 400 ps at most at SS on the final database (top-10: 430 ps).
+cluster) = about 260 ps; a gated register adds its clock gate, and the
+builder balances every register to the slowest branch. A partition's
+registers see its trunk's arrival plus its own insertion delay (below), so
+the top's registers cannot be earlier than the fastest trunk to the far
+partitions plus that delay: about 182 + 186.5 = 369 ps on release-1.1's
+extracted trunks. The register tree's target is a mean latency of 400 ps
+at most at SS on the final database (top-10: 430 ps).
 Its spread is the part of a branch that balancing cannot make equal: one
 stage of the tree's delay per distance (46 ps), where two branches end up
 to 100 um apart, plus the 20 ps by which a leaf's ten to twenty loads and
@@ -797,10 +800,14 @@ The tree. Before it is built, each clock gate that drives more than 15
 registers, the most that one of the builder's leaf buffers drives, is
 cloned: its registers are split into compact groups of at most 15, and each
 group gets a copy of the gate, with the same enable, test enable and clock,
-at the group's middle. Every gated register then sits one gate below the
-tree, and the builder balances the gates as sinks of one size. The builder
-puts the gates on a tree of their own, clustered 20 to a leaf within 50 um,
-as it clusters the registers, and balances the two trees. The SRAM and
+at the group's middle. The builder puts the gates on a tree of their own,
+clustered 20 to a leaf within 50 um, as it clusters the registers. It also
+gives each gate's output a small tree of three BUFx12 and delays the free
+registers' tree by three more to match (release-1.1: 53 and 78 ps at SS).
+Those buffers, and the builder's dummy loads below the gates, are taken
+out: each gate drives its registers itself, as a leaf buffer drives its
+cluster, and gets the size (ICGx1 to ICGx5) that brings its registers'
+mean arrival nearest the free registers' mean. The SRAM and
 partition clock pins are taken off the net first. The builder leaves its
 branch points where its topology puts them, over the SRAMs too, and
 legalizes them to the nearest row; moved off the SRAMs instead, they

@@ -331,6 +331,143 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list [list $cts_leaf_buffer $cts
     -no_obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# GATES DRIVE THEIR REGISTERS
+# The builder gives each gate's output net a small H-tree of its own, a
+# BUFx12 and two below it even for 11 to 15 registers within 6 um, and then
+# delays the free registers' tree by three more buffers to match the gated
+# branch (release-1.1's tree: the gate's subtree 53 ps and the delay
+# buffers 78 ps at SS, 1,313 subtree buffers and dummy loads in all). Each
+# gate therefore drives its registers itself: the subtree's buffers and
+# dummy loads and the builder's delay buffers are taken out, and each gate
+# gets the size from gate_cells that brings its registers' mean arrival
+# nearest the free registers' mean. Trial top-12a, placement estimate: the
+# registers' mean latency 396.5 to 377.0 ps and their spread 45.9 to
+# 48.4 ps after the taps, the gated registers within 36.8 ps. With no
+# delay buffer left, the global-route stage's step that took out late ones
+# (trials top-11f and top-11g) is gone.
+proc gate_subtree {gate} {
+    set output [[$gate findITerm GCLK] getNet]
+    set nets [list $output]
+    set repeaters {}
+    set sinks {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend repeaters $inst
+                set below [[$inst findITerm Y] getNet]
+                if {$below ne "NULL"} {
+                    lappend nets $below
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend sinks $iterm
+            } else {
+                error "[$inst getName] below [$gate getName] is neither a repeater nor a register"
+            }
+        }
+    }
+    return [list $output $repeaters $sinks]
+}
+
+proc flatten_gate {gate} {
+    lassign [gate_subtree $gate] output repeaters sinks
+    foreach inst $repeaters {
+        set below [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$below ne "NULL"} {
+            odb::dbNet_destroy $below
+        }
+    }
+    foreach iterm $sinks {
+        if {[$iterm getNet] ne $output} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    return [llength $repeaters]
+}
+
+proc bypass_repeater {inst} {
+    set above [[$inst findITerm A] getNet]
+    set below [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    foreach iterm $loads {
+        $iterm connect $above
+    }
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set gates {}
+set removed 0
+foreach inst [$chip_block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        incr removed [flatten_gate $inst]
+    }
+}
+set delays 0
+foreach inst [$chip_block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        bypass_repeater $inst
+        incr delays
+    }
+}
+puts "gates drive their registers: $removed subtree buffers and dummy loads, $delays delay buffers taken out"
+
+set ::clock_tree_built 1
+read_sdc constraints/$block.func.sdc
+free_mode_ports
+set gate_pins [dict create]
+foreach gate $gates {
+    lassign [gate_subtree $gate] output repeaters sinks
+    dict set gate_pins [$gate getName] [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set arrivals [dict create]
+foreach cell $gate_cells {
+    foreach gate $gates {
+        replace_cell [get_cells [$gate getName]] $cell
+    }
+    estimate_parasitics -placement
+    set free_mean [dict get [clock_latency_summary clk SS] {free registers} mean]
+    dict for {name pins} $gate_pins {
+        dict set arrivals $name $cell [mean_arrival $pins]
+    }
+}
+set chosen [dict create]
+dict for {name by_cell} $arrivals {
+    set best ""
+    set best_error 1e9
+    dict for {cell arrival} $by_cell {
+        if {abs($arrival - $free_mean) < $best_error} {
+            set best $cell
+            set best_error [expr {abs($arrival - $free_mean)}]
+        }
+    }
+    replace_cell [get_cells $name] $best
+    dict incr chosen $best
+}
+estimate_parasitics -placement
+puts [format "gate sizes against the free registers' mean %.1f ps: %s" $free_mean $chosen]
+clock_latency_report clk SS
+
 # SRAM LEAVES
 # Each SRAM clock pin gets a clock buffer of its own beside the nearest free
 # leaf buffer, on that buffer's input net, so that it sees a leaf's latency

@@ -74,6 +74,7 @@ set sram_clock_cells {leaf {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} up {BUFx2_AS
 set gate_cluster_size 15               ;# registers a clock gate drives: the builder's leaf size
 set gate_clustering_size 20            ;# clock gates on one leaf of the gates' tree
 set gate_clustering_diameter 50.0      ;# um, the diameter of such a leaf
+set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set setup_margin 10                    ;# ps
 # At a clock gap of zero a scan hop meets hold by about 3 ps at FF without
 # a buffer (top-10, runs/hold-buffers.rst), and the hops are three in four
