@@ -805,9 +805,14 @@ clustered 20 to a leaf within 50 um, as it clusters the registers. It also
 gives each gate's output a small tree of three BUFx12 and delays the free
 registers' tree by three more to match (release-1.1: 53 and 78 ps at SS).
 Those buffers, and the builder's dummy loads below the gates, are taken
-out: each gate drives its registers itself, as a leaf buffer drives its
-cluster, and gets the size (ICGx1 to ICGx5) that brings its registers'
-mean arrival nearest the free registers' mean. The SRAM and
+out. Each gate then drives one buffer beside its registers, which drives
+them as a leaf buffer drives its cluster (a gate driving its 11 to 15
+registers itself slewed them up to 108 ps at TT, against sign-off's
+60 ps). Each gate and its buffer get the pair of sizes (ICGx1 to ICGx5,
+BUFx2 to BUFx6f) that brings the registers' mean arrival nearest the free
+registers' mean with their clock slew within 60 ps at SS on the placement
+estimate; a gate whose registers stay more than 10 ps early at every pair
+gets a BUFx2 ahead of its buffer. The SRAM and
 partition clock pins are taken off the net first. The builder leaves its
 branch points where its topology puts them, over the SRAMs too, and
 legalizes them to the nearest row; moved off the SRAMs instead, they

@@ -331,20 +331,22 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list [list $cts_leaf_buffer $cts
     -no_obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# GATES DRIVE THEIR REGISTERS
+# ONE BUFFER BELOW EACH GATE
 # The builder gives each gate's output net a small H-tree of its own, a
 # BUFx12 and two below it even for 11 to 15 registers within 6 um, and then
 # delays the free registers' tree by three more buffers to match the gated
 # branch (release-1.1's tree: the gate's subtree 53 ps and the delay
-# buffers 78 ps at SS, 1,313 subtree buffers and dummy loads in all). Each
-# gate therefore drives its registers itself: the subtree's buffers and
-# dummy loads and the builder's delay buffers are taken out, and each gate
-# gets the size from gate_cells that brings its registers' mean arrival
-# nearest the free registers' mean. Trial top-12a, placement estimate: the
-# registers' mean latency 396.5 to 377.0 ps and their spread 45.9 to
-# 48.4 ps after the taps, the gated registers within 36.8 ps. With no
-# delay buffer left, the global-route stage's step that took out late ones
-# (trials top-11f and top-11g) is gone.
+# buffers 78 ps at SS, 1,313 subtree buffers and dummy loads in all). The
+# subtree's buffers and dummy loads and the builder's delay buffers are
+# taken out, each gate drives one cts_leaf_buffer, which drives its
+# registers as a leaf of the registers' tree does, and each gate gets the
+# size from gate_cells that brings its registers' mean arrival nearest the
+# free registers' mean. Driven by the gates themselves (trial top-12a), the
+# gated registers' clock pins slewed up to 108 ps at TT on the global
+# route's estimate, against sign-off's 60 ps, behind ICGx1 and ICGx2, and
+# to 58 ps behind ICGx5. With no delay buffer left, the global-route
+# stage's step that took out late ones (trials top-11f and top-11g) is
+# gone.
 proc gate_subtree {gate} {
     set output [[$gate findITerm GCLK] getNet]
     set nets [list $output]
@@ -388,6 +390,13 @@ proc flatten_gate {gate} {
             $iterm connect $output
         }
     }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [centre_of [lmap iterm $sinks {$iterm getInst}]] x y
+    set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -net [get_nets [$output getName]] -load_pins $pins -buffer_cell $::cts_leaf_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name [$gate getName]_leaf
+    # insert_buffer appends a number to the name
+    dict set ::gate_leaves [$gate getName] [[[[lindex $sinks 0] getNet] getFirstOutput] getInst]
     return [llength $repeaters]
 }
 
@@ -416,6 +425,7 @@ proc mean_arrival {pins} {
 }
 
 set gates {}
+set gate_leaves [dict create]
 set removed 0
 foreach inst [$chip_block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -430,7 +440,7 @@ foreach inst [$chip_block getInsts] {
         incr delays
     }
 }
-puts "gates drive their registers: $removed subtree buffers and dummy loads, $delays delay buffers taken out"
+puts "one buffer below each gate: $removed subtree buffers and dummy loads, $delays delay buffers taken out"
 
 set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
@@ -440,32 +450,81 @@ foreach gate $gates {
     lassign [gate_subtree $gate] output repeaters sinks
     dict set gate_pins [$gate getName] [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
+# Every gate and every buffer below a gate at each pair of sizes in turn
 set arrivals [dict create]
-foreach cell $gate_cells {
+set slews [dict create]
+foreach leaf_cell $gate_leaf_cells {
     foreach gate $gates {
-        replace_cell [get_cells [$gate getName]] $cell
+        replace_cell [get_cells [[dict get $gate_leaves [$gate getName]] getName]] $leaf_cell
     }
-    estimate_parasitics -placement
-    set free_mean [dict get [clock_latency_summary clk SS] {free registers} mean]
-    dict for {name pins} $gate_pins {
-        dict set arrivals $name $cell [mean_arrival $pins]
-    }
-}
-set chosen [dict create]
-dict for {name by_cell} $arrivals {
-    set best ""
-    set best_error 1e9
-    dict for {cell arrival} $by_cell {
-        if {abs($arrival - $free_mean) < $best_error} {
-            set best $cell
-            set best_error [expr {abs($arrival - $free_mean)}]
+    foreach cell $gate_cells {
+        foreach gate $gates {
+            replace_cell [get_cells [$gate getName]] $cell
+        }
+        estimate_parasitics -placement
+        set free_mean [dict get [clock_latency_summary clk SS] {free registers} mean]
+        dict for {name pins} $gate_pins {
+            set worst 0.0
+            foreach pin $pins {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+            dict set arrivals $name [list $cell $leaf_cell] [mean_arrival $pins]
+            dict set slews $name [list $cell $leaf_cell] $worst
         }
     }
-    replace_cell [get_cells $name] $best
-    dict incr chosen $best
 }
+# The pair nearest the free registers' mean among those within the slew
+# limit, else the one with the least slew
+set chosen [dict create]
+set early [dict create]
+set over {}
+dict for {name by_pair} $arrivals {
+    set best ""
+    set best_error 1e9
+    set least ""
+    dict for {pair arrival} $by_pair {
+        set slew [dict get $slews $name $pair]
+        if {$slew <= $gate_slew_limit && abs($arrival - $free_mean) < $best_error} {
+            set best $pair
+            set best_error [expr {abs($arrival - $free_mean)}]
+        }
+        if {$least eq "" || $slew < [dict get $slews $name $least]} {
+            set least $pair
+        }
+    }
+    if {$best eq ""} {
+        set best $least
+        lappend over [format "%s %.1f ps" $name [dict get $slews $name $least]]
+    }
+    lassign $best cell leaf_cell
+    replace_cell [get_cells $name] $cell
+    replace_cell [get_cells [[dict get $gate_leaves $name] getName]] $leaf_cell
+    dict incr chosen "$cell $leaf_cell"
+    dict set early $name [expr {$free_mean - [dict get $by_pair $best]}]
+}
+# A gate whose registers stay early by more than gate_delay_threshold at
+# its slowest pair gets gate_delay_cell between it and its buffer.
+set delayed 0
+dict for {name early_by} $early {
+    if {$early_by <= $gate_delay_threshold} {
+        continue
+    }
+    set leaf [dict get $gate_leaves $name]
+    set input [$leaf findITerm A]
+    set buffer [odb::dbInst_create $chip_block [[ord::get_db] findMaster $gate_delay_cell] ${name}_delay]
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $chip_block ${name}_delay]
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    incr delayed
+}
+puts "gates with a delay buffer: $delayed"
 estimate_parasitics -placement
 puts [format "gate sizes against the free registers' mean %.1f ps: %s" $free_mean $chosen]
+puts "gates whose registers' clock slew stays over $gate_slew_limit ps at SS: [llength $over] $over"
 clock_latency_report clk SS
 
 # SRAM LEAVES
