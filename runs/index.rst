@@ -395,6 +395,26 @@ router's markers.
      - 0
      - 0
      - plb_sweep 3,821, plb_top 6,489 (1,531 hold buffers)
+   * - top-12a
+     - plb_top
+     - 9de2c1f's tree on release-1.1's placement
+     - global route (runs/top-12.rst)
+     - +13.65
+     - 0
+     - +2.01
+     - 0
+     - not run
+     - 6,170, 1,078 hold buffers
+   * - top-12e2
+     - plb_top
+     - 50899b9's tree on release-1.1's placement
+     - global route (runs/top-12.rst)
+     - -4.93 (1 endpoint)
+     - -4.9
+     - +2.06
+     - 0
+     - not run
+     - 6,231, 1,298 hold buffers
 
 Records:
 
@@ -435,5 +455,8 @@ Records:
   and the hold-slack gaps between the estimates and the extraction.
 - ``top-11.rst``: the trials toward release 1.1 on the top's clock gates,
   scan order, hold margin, partition taps and ECO target.
+- ``release-1.1.rst``: release 1.1's ``make signoff`` and ``--record`` runs.
+- ``top-12.rst``: the top's register latency, the builder's subtrees below
+  the clock gates, and the trees that replace them.
 - ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
   surviving mutants' reasons, and the random draws.
