@@ -415,6 +415,18 @@ router's markers.
      - 0
      - not run
      - 6,231, 1,298 hold buffers
+   * - top-12r
+     - both
+     - 50899b9, fresh clone, empty build, 10 threads
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top 29 passed, record
+       failed; SIGNOFF PASS at both levels with ``--record``; own checks
+       pass but flat-timing (-10.4 ps at SS)
+     - plb_sweep +8.4, plb_top +9.45, flat -10.4
+     - flat -47.3
+     - +2.5, +0.93, flat +0.9
+     - 0
+     - 0
+     - plb_sweep 3,821, plb_top 6,275 (1,418 hold buffers)
 
 Records:
 

@@ -201,3 +201,123 @@ E and top-12e2 above). The ratio read here, about 0.64 from SS to TT and
 1.06 from the placement estimate to the global route's, puts the tree
 stage's limit of 60 ps at SS on the placement estimate near 41 ps at TT
 on global route.
+
+Run top-12r: make signoff of 50899b9
+------------------------------------
+
+Run top-12r is ``make THREADS=10 signoff`` of commit 50899b9 on a fresh
+clone, with an empty build folder, from 2026-12-26T15:34Z to 18:47Z
+(11,557 s). It rebuilt both levels from their RTL to GDS, ran ``signoff
+run`` on each, gathered the hand-off views and ran the project's own
+checks. Make ended with status 2: the top's record check (its figures
+moved from release-1.1's in runs/signoff.csv) and ``make flat-timing``
+failed. ``signoff run --record`` on the same databases, each level with
+its own output folder (the partition on 4 cores during the top's flow,
+the top on 5 cores beside the run's own top sign-off), read SIGNOFF PASS
+for both; its runs/signoff.csv stayed in the run's clone and is not
+committed, as top-12r is not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - plb_sweep
+     - SIGNOFF PASS: 29 passed (record too); with ``--record`` SIGNOFF
+       PASS, 28 checks
+     - release-1.1's own: setup +8.4 ps (SS), hold +2.5 ps (FF), drop VDD
+       0.384%, 3,820.7 um2, 28.82 mW
+   * - plb_top
+     - 29 passed, record failed (cell area 6,275.1 against 6,489.3 um2);
+       with ``--record`` SIGNOFF PASS, 29 checks
+     - setup +9.45 ps (func and mbist, SS, pos_valid to
+       u_sort.u_pass.part_radius_sq[37]), hold +0.93 ps (FF); drop VDD
+       1.47%, VSS 1.39%; port skew 20.9 ps at SS; clock slew 55.45 ps at
+       TT at u_merge.g_fifo[0].g_entry[8].value[47]_reg/CLK (60 ps;
+       release-1.1 28.9 ps); 39,479 cells, 6,275.1 um2; 211.72 mW for the
+       block
+
+Own checks: ``make clock-targets`` passes every row, the first run to do
+so: register mean latency 384.7 ps at SS (400 ps), spread 56.6 ps (357.3
+to 413.9 ps; 66 ps), SRAM clock pins 371.6 to 407.4 ps, taps +0.9 to
++5.0 ps, 1,418 hold buffers. ``make targets``, scan-sim, xcheck,
+check-floorplan, ``plb_sweep-check`` and ``plb_top-check`` (1,372 of 1,372
+registers within 40 um) and ``make handoff`` pass, and each test-* case
+fails its check as it must.
+
+``make flat-timing`` fails on setup at SS in func and mbist: -10.4 ps (TNS
+-47.3 and -41.9 ps) on the same input paths, pos_valid to the radius
+copies and pos_ready_reg in u_sort.u_pass; hold +0.9 ps and shift pass.
+The paths lie inside the top, and only their reference differs: each
+input delay counts from the register that ``at_mean_arrival`` finds
+nearest the mean clock arrival, which in the top's sign-off is
+u_sort.u_scatter.buffer[208]_reg at 381.0 ps and in flat timing, where
+the partitions' 15,840 registers join the mean, a register at 400.8 ps.
+Release-1.1 had the same gap at 14.2 ps (top +22.6 ps, flat +8.4 ps); here
+the top's rounds stopped at +16.7 ps on their third reading, the final
+reading (constraints read again on the extraction) gave +9.47 ps, and no
+last reroute ran, so the 10 ps aim of the last reading did not apply. Why
+the partitions' registers arrive later in flat timing than the taps'
+target, which uses the slow view's clock-tree paths, has not been read.
+
+The top's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reading
+   * - tree
+     - 1,313 subtree buffers and dummy loads and 3 delay buffers out; 11
+       gates with a delay buffer; registers 359.1 / 378.9 / 404.9 ps at
+       SS on the placement estimate (spread 45.9 ps), SRAM clock pins
+       370.8 to 396.7 ps with 10 of 14 SRAM buffers a level up; 995 hold
+       buffers, 6,198.0 um2
+   * - global route
+     - no overflow; setup -4.93 ps (rst_n to list_valid), hold +2.04 ps;
+       1,286 hold buffers, 6,229.9 um2
+   * - ECO round 1
+     - setup +12.9 ps, hold -20.2 ps, 179 slew and load violations; taps
+       -9.9, +17.3, -22.7 ps, tuned (u_sweep1's last trunk buffer to
+       BUFx12f in SLVT, 202.5 against 198.4 ps)
+   * - ECO round 2
+     - setup +13.9 ps, hold -4.7 ps, 23 slew and load violations
+   * - ECO round 3
+     - setup +16.7 ps, hold +0.93 ps, none: the rounds stop at this
+       reading
+   * - final database
+     - setup +9.47 ps, hold +0.93 ps; 39,479 cells, 6,275.1 um2, 1,418
+       hold buffers
+
+Clock latency on the final database (scripts/clock_latency.tcl, SS
+extraction):
+
+::
+
+   clock clk at SS, gates               331 pins, latency  267.0 min  300.8 mean  316.5 max ps, spread   49.5 ps
+   clock clk at SS, registers          8231 pins, latency  357.3 min  384.7 mean  413.9 max ps, spread   56.6 ps
+   clock clk at SS, free registers     4052 pins, latency  357.3 min  382.8 mean  413.9 max ps, spread   56.6 ps
+   clock clk at SS, gated registers    4179 pins, latency  364.3 min  386.6 mean  406.7 max ps, spread   42.4 ps
+   clock clk at SS, srams                14 pins, latency  371.6 min  384.8 mean  407.4 max ps, spread   35.8 ps
+   clock clk at SS, blocks                4 pins, latency  198.9 min  201.2 mean  203.1 max ps, spread    4.1 ps
+
+Sign-off's power table on the workload at TT (power/instances.tsv),
+summed by kind: the top's own instances 56.42 mW (release-1.1 56.64 mW),
+of which the clock network 5.32 mW (818 buffers, 329 of the builder's
+load cells, 331 gates; release-1.1 5.53 mW with 1,476 buffers and 649 load
+cells); the block 211.72 mW (211.94 mW).
+
+The clock nets of the final database are drawn in
+runs/plb_top_clock_tree_top12r.png and the layout with them in
+runs/plb_top_final_small_top12r.png (scripts/clock_image.tcl, 0.2 and
+0.35 um a pixel).
+
+Weaknesses this run shows:
+
+- Flat setup -10.4 ps at SS, above.
+- The gated registers' clock slew reached 55.45 ps at TT against
+  sign-off's 60 ps: the tree stage's limit of 60 ps at SS on the placement
+  estimate read 44.0 ps at TT on global route in top-12e2, and the
+  extraction after the ECO put it 11 ps higher.
+- Hold at the top is +0.93 ps and flat +0.9 ps, with no margin.

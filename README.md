@@ -27,6 +27,16 @@ register mean latency is 403.5 ps at SS against the specification's
 400 ps (spread 60.3 ps against 66 ps, met). A clean `make signoff` of the
 release commit itself has not been run.
 
+Run top-12r, `make THREADS=10 signoff` of commit 50899b9 from a fresh
+clone (runs/top-12.rst), is not a release. Its top clock tree gives each
+clock gate one buffer beside its registers in place of the builder's
+subtree and delay buffers, and its `make clock-targets` passes every row
+(register mean latency 384.7 ps, spread 56.6 ps). `signoff run --record`
+on its databases read SIGNOFF PASS at both levels. `make flat-timing`
+fails on it: setup -10.4 ps at SS in func and mbist on pos_valid's paths,
+which the top's own sign-off reads at +9.45 ps. Release 1.1 therefore
+stays the signed-off design, and runs/signoff.csv stays release-1.1's.
+
 Release 1.0 is commit 52e0a3b (runs/release-1.0.rst). Top-10 (commit
 8376444, runs/top-10.rst), a clean `make signoff` that signed both levels
 off with setup +0.18 ps at the top, is release 1.1's baseline. The earlier
@@ -133,10 +143,14 @@ runs/top-10.rst and its sign-off run):
 What stays open in release 1.1:
 
 - The register mean latency is 403.5 ps at SS against the specification's
-  400 ps (`make clock-targets` fails on it alone). The BUFx6f leaves that
-  brought the clock power down added about 9 ps at the tree (388.2 to
-  396.8 ps on trial top-11j's placement estimate); top-11i, with BUFx12
-  leaves, read 386.6 ps on its final database and 213.14 mW.
+  400 ps (`make clock-targets` fails on it alone). Its cause was the tree
+  builder's three-buffer subtree below each clock gate and the three delay
+  buffers that matched it on the free registers' tree. The commits after
+  fe010e9 replace them with one buffer a gate, sized with its gate to the
+  free registers' mean (doc/spec.rst, Top clock structure). Run top-12r
+  then read 384.7 ps and passed every clock target, but failed flat
+  timing by 10.4 ps (above, and runs/top-12.rst), so that tree is not yet
+  released.
 - Hold at the top is +0.55 ps at FF, and flat hold +0.5 ps: the rounds'
   2 ps margin and the threshold-voltage repair of the last reroute aim at
   zero, not at a margin.
@@ -146,8 +160,15 @@ What stays open in release 1.1:
   optimistic than sign-off on the input paths (sign-off -13.5 ps). The
   commits after fe010e9 read them again on the last extraction and repair
   setup there as well, aiming 10 ps above the target (trial top-11l:
-  sign-off +8.5 ps). They are not part of release 1.1 and have not been
-  through `make signoff`.
+  sign-off +8.5 ps). They are not part of release 1.1. Run top-12r
+  included them, but its rounds stopped at a clean reading, so no last
+  reroute ran and that repair was not exercised.
+- Flat timing reads the top's input paths later than the top's sign-off
+  does: their reference register is chosen among all registers, the
+  partitions' included, and in top-12r that register arrived 19.8 ps
+  later than the sign-off's (release-1.1: flat slack 14.2 ps under the
+  top's). Why the partitions' registers arrive later in flat timing than
+  the taps' target allows has not been read.
 
 ## Using the repository
 
