@@ -257,9 +257,20 @@ the partitions' 15,840 registers join the mean, a register at 400.8 ps.
 Release-1.1 had the same gap at 14.2 ps (top +22.6 ps, flat +8.4 ps); here
 the top's rounds stopped at +16.7 ps on their third reading, the final
 reading (constraints read again on the extraction) gave +9.47 ps, and no
-last reroute ran, so the 10 ps aim of the last reading did not apply. Why
-the partitions' registers arrive later in flat timing than the taps'
-target, which uses the slow view's clock-tree paths, has not been read.
+last reroute ran, so the 10 ps aim of the last reading did not apply.
+
+A probe of the same flat session (scripts/flat_timing.tcl with a few lines
+added at its end, run once at SS in func from the run's clone, not
+committed) read the registers' late clock arrivals by level: the top's
+8,321 (cfg_clk's included) 381.4 ps on average, the partitions' 3,960 each
+409.3, 415.6, 410.9 and 412.1 ps, and the mean clock arrival that
+``mean_clock_arrival`` gives 375.1 ps (sign-off at the top: 356.2 ps). The
+taps deliver each partition's clk pin at the top's mean less 186.5 ps, the
+mean of its slow view's shortest and longest clock-tree paths; in flat
+timing the partitions' registers then arrive 25 to 31 ps after the top's
+instead of with them. The view's clock-tree paths carry neither the 5%
+late derate nor the trunk's slew at the pin, which is one likely share of
+that; the rest has not been split up.
 
 The top's stages:
 
