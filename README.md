@@ -168,9 +168,9 @@ What stays open in release 1.1:
   partitions' included, and in top-12r that register arrived 19.8 ps
   later than the sign-off's (release-1.1: flat slack 14.2 ps under the
   top's). In flat timing the partitions' registers arrive 25 to 31 ps
-  after the top's (top-12r, runs/top-12.rst), since the taps count from
-  the slow view's clock-tree paths, which carry no late derate and no
-  slew at the pin.
+  after the top's (top-12r, runs/top-12.rst). The taps count from the
+  slow view's clock-tree paths, which carry no late derate and no slew at
+  the pin; how much of the gap each explains has not been split up.
 
 ## Using the repository
 
