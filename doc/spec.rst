@@ -786,9 +786,13 @@ cluster) = about 260 ps; a gated register adds its clock gate, and the
 builder balances every register to the slowest branch. A partition's
 registers see its trunk's arrival plus its own insertion delay (below), so
 the top's registers cannot be earlier than the fastest trunk to the far
-partitions plus that delay: about 182 + 186.5 = 369 ps on release-1.1's
-extracted trunks. The register tree's target is a mean latency of 400 ps
-at most at SS on the final database (top-10: 430 ps).
+partitions plus that delay: about 203 + 212 = 415 ps at SS on top-12r's
+extracted trunks (u_sweep1's, its last buffer at its fastest cell). The
+register tree's target is a mean latency of 420 ps at most at SS on the
+final database (top-10: 430 ps). Until top-12r it was 400 ps, derived with
+the insertion delay that the partition's view gives (186.5 ps, at no slew
+and without the derates); top-12r met it with the partitions' registers 25
+to 31 ps behind the top's in flat timing, which failed on that step.
 Its spread is the part of a branch that balancing cannot make equal: one
 stage of the tree's delay per distance (46 ps), where two branches end up
 to 100 um apart, plus the 20 ps by which a leaf's ten to twenty loads and
@@ -810,8 +814,9 @@ them as a leaf buffer drives its cluster (a gate driving its 11 to 15
 registers itself slewed them up to 108 ps at TT, against sign-off's
 60 ps). Each gate and its buffer get the pair of sizes (ICGx1 to ICGx5,
 BUFx2 to BUFx6f) that brings the registers' mean arrival nearest the free
-registers' mean with their clock slew within 60 ps at SS on the placement
-estimate; a gate whose registers stay more than 10 ps early at every pair
+registers' mean with their clock slew within 50 ps at SS on the placement
+estimate (60 ps on top-12r read 55.45 ps at TT on the final database,
+against sign-off's 60 ps); a gate whose registers stay more than 10 ps early at every pair
 gets a BUFx2 ahead of its buffer. The SRAM and
 partition clock pins are taken off the net first. The builder leaves its
 branch points where its topology puts them, over the SRAMs too, and
@@ -828,10 +833,15 @@ the net one level above, and keeps the one nearest the registers' mean
 latency that makes no register later.
 
 Partition taps. A partition's registers see its clk pin's arrival plus its
-own insertion delay, which its slow view gives as 170.4 to 202.6 ps (mean
-186.5 ps). Its trunk therefore has to deliver the clock that much earlier
-than the top's registers get it: the tap target is the top's mean register
-latency less 186.5 ps at SS. The trunk runs from the clk pin along the
+own insertion delay: their mean late arrival past the pin at SS with the
+sign-off derates, which grows with the pin's slew (top-12r's partition:
+196.2 ps at no slew, 212.5 ps at 60 ps). The partition's view session
+tabulates it against the slew (flow/views.tcl). The view's own clock-tree
+arcs (170.4 to 202.6 ps, mean 186.5 ps) are written at no slew and without
+the derates, and are not used for it. The trunk therefore has to deliver
+the clock that much earlier than the top's registers get it: the tap
+target is the top's mean register latency less the insertion delay at the
+pin's slew, at SS. The trunk runs from the clk pin along the
 south band and up the port band beside the partition, with a BUFx12 every
 100 um, and the tree stage adds delay buffers near the pin on placement
 parasitics. The extracted trunks are faster than that estimate (top-10's
@@ -839,7 +849,12 @@ arrived 29 to 57 ps early), so each ECO round reads the taps on the
 extracted wires and tunes a tap that is off by more than 8 ps: whole delay
 buffers while it is short by more than half a step, then the size and
 threshold voltage of the last buffer before the pin that brings it nearest
-the target, in steps of 1 to 5 ps.
+the target, in steps of 1 to 5 ps. A far partition's trunk cannot bring its
+pin earlier than about 200 ps at SS, so when a tap is later than its target
+by more than 4 ps with its last buffer at its fastest cell, the round first
+puts delay buffers at the root of the register tree, after the taps' branch,
+which bring the registers' mean later by that much. The registers share
+that delay, so it moves no path between them.
 
 The flow reports each group's latency at SS after the tree, and
 scripts/clock_latency.tcl reports it after the tree and after global route
@@ -854,7 +869,7 @@ clock-targets`` measures the targets on the final database:
    * - partition tap error, arrival against target at SS
      - 10 ps at most
    * - mean latency of the top's registers at SS
-     - 400 ps at most
+     - 420 ps at most
    * - spread of the top's register latencies at SS (max - min)
      - 66 ps at most
    * - SRAM clock pins

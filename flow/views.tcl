@@ -22,3 +22,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 unset_path_exceptions -from [get_ports scan_in*]
 read_spef $build/6_final.spef
 write_timing_model -library_name ${block}_$view -cell_name $block $build/views/${block}_$view.lib
+
+# INSERTION DELAY
+# The registers' mean late arrival, with the sign-off derates, against the
+# clock slew at the clk pin, 0 to 150 ps, for the top's partition taps
+# (Top clock structure). The view itself keeps the pin without a slew.
+set stream [open $build/views/${block}_$view.latency w]
+puts $stream "# $block at $view: slew at clk (ps), registers' mean late clock arrival (ps)"
+puts $stream "# Written by flow/views.tcl from the routed database and its extraction."
+for {set slew 0} {$slew <= 150} {incr slew 10} {
+    set_input_transition $slew [get_ports clk]
+    set registers [dict get [clock_latency_summary clk $view] registers]
+    puts $stream [format "%d %.2f" $slew [dict get $registers mean]]
+}
+close $stream

@@ -31,14 +31,15 @@ foreach corner {SS FF} {
         }
         # PARTITION TAPS
         # Each hardened block's clock pin against the registers' mean
-        # latency less the block's own insertion delay at this corner
+        # latency less the block's own insertion delay at this corner and the
+        # pin's slew
         foreach name $blackboxes {
             set register_latency [dict get [clock_latency_summary clk $corner] registers mean]
-            set lead [block_insertion_delay [view_dir $name]/${name}_$corner.lib clk]
             foreach inst [[ord::get_db_block] getInsts] {
                 if {[[$inst getMaster] getName] ne $name} {
                     continue
                 }
+                set lead [pin_insertion_delay [$inst getName] $corner]
                 set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
                 set target [expr {$register_latency - $lead}]
                 puts [format "tap %s at %s: arrival %.1f ps against %.1f ps, error %+.1f ps" \

@@ -4,7 +4,8 @@
 #   register latency, the mean over the top's flops
 #   register latency spread, max - min over the top's flops
 #   partition tap error, each partition clock pin's arrival against the
-#     registers' mean latency less the partition's own insertion delay
+#     registers' mean latency less the partition's own insertion delay at
+#     the pin's slew
 #   SRAM clock pins within the registers' latency range
 #   hold buffers at the top (HB cells, or instances named hold or scan_hold)
 # Each row is PASS or FAIL; a row that cannot be measured fails. A test case
@@ -14,7 +15,7 @@ set ::clock_tree_built 1
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 
 # The specification's limits (Top clock structure)
-set latency_limit 400.0        ;# ps
+set latency_limit 420.0        ;# ps
 set spread_limit 66.0          ;# ps
 set tap_limit 10.0             ;# ps
 set hold_buffer_limit 3000
@@ -61,7 +62,7 @@ foreach name $blackboxes {
             continue
         }
         target "$block tap [$inst getName]" "$tap_limit ps at SS" {
-            set lead [block_insertion_delay [view_dir $name]/${name}_SS.lib clk]
+            set lead [pin_insertion_delay [$inst getName] SS]
             set target [expr {[dict get $summary registers mean] - $lead}]
             set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
             set error [expr {$arrival - $target}]

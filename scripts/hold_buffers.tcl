@@ -12,7 +12,7 @@
 #           without them is about slack - buffered
 # launch    the early clock arrival at the startpoint, ps: a register's or
 #           SRAM's clock pin, a partition's clock pin (for an output pin,
-#           which is its own startpoint) plus its view's insertion delay, an
+#           which is its own startpoint) plus its insertion delay, an
 #           input port's delay
 # capture   the late clock arrival at the endpoint's clock pin, ps, with the
 #           same convention (an output port: the path's hold requirement)
@@ -65,11 +65,9 @@ foreach name [lreverse $stages] {
     odb::dbDatabase_destroy $db
 }
 
-# Insertion delay of each hardened block's clock pin at this corner
+# Insertion delay behind each hardened block's clock pin at this corner and
+# the pin's slew, read when first needed
 set insertion [dict create]
-foreach name $blackboxes {
-    dict set insertion $name [block_insertion_delay [view_dir $name]/${name}_$corner.lib clk]
-}
 
 # Kind and location (um) of a path's start or end pin
 proc pin_kind {pin} {
@@ -96,13 +94,16 @@ proc pin_kind {pin} {
 
 # Early (launch) or late (capture) clock arrival at a clock pin
 proc clock_arrival {pin early} {
-    global insertion
+    global insertion blackboxes corner
     set property [expr {$early ? "arrival_min_rise" : "arrival_max_rise"}]
     set arrival [get_property $pin $property]
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $insertion $master]} {
-        set arrival [expr {$arrival + [dict get $insertion $master]}]
+    if {[[$inst getMaster] getName] in $blackboxes} {
+        set name [$inst getName]
+        if {![dict exists $insertion $name]} {
+            dict set insertion $name [pin_insertion_delay $name $corner]
+        }
+        set arrival [expr {$arrival + [dict get $insertion $name]}]
     }
     return $arrival
 }

@@ -567,23 +567,26 @@ foreach iterm $partition_clocks {
 }
 
 # PARTITION TAPS
-# A partition's clock pin leads the top's mean register latency by the mean
-# of the minimum and maximum clock-tree paths of its slow view. Its trunk
-# runs from the clk pin along the south band and up the port band beside the
-# partition, with a clock buffer every tap_spacing, and delay buffers are
-# added at the pin while the arrival is short of the target by more than
-# tap_tolerance and by more than half the last buffer's delay.
+# A partition's clock pin leads the top's mean register latency by the
+# partition's insertion delay at the pin's slew (block_insertion_delay). Its
+# trunk runs from the clk pin along the south band and up the port band
+# beside the partition, with a clock buffer every tap_spacing, and delay
+# buffers are added at the pin while the arrival is short of the target by
+# more than tap_tolerance and by more than half the last buffer's delay. The
+# extracted trunks are faster than this estimate, and the ECO rounds tune
+# the taps again on them.
 set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 free_mode_ports
 estimate_parasitics -placement
 set latency [clock_latency_summary clk SS]
 set register_latency [dict get $latency registers mean]
-set view [view_dir plb_sweep]/plb_sweep_SS.lib
-set lead [block_insertion_delay $view clk]
-set tap_target [expr {$register_latency - $lead}]
-puts [format "registers' mean latency %.1f ps, partition insertion %.1f ps, tap target %.1f ps" \
-    $register_latency $lead $tap_target]
+puts [format "registers' mean latency %.1f ps at SS" $register_latency]
+
+proc tap_target {name} {
+    global register_latency
+    return [expr {$register_latency - [pin_insertion_delay $name SS]}]
+}
 
 foreach iterm $partition_clocks {
     set partition [$iterm getInst]
@@ -604,10 +607,10 @@ foreach iterm $partition_clocks {
         estimate_parasitics -placement
     }
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    puts [format "%s clk: %d trunk buffers, arrival %.1f ps against %.1f" $name $count $arrival $tap_target]
+    puts [format "%s clk: %d trunk buffers, arrival %.1f ps against %.1f" $name $count $arrival [tap_target $name]]
     set step 0
     set step_delay 0.0
-    while {$tap_target - $arrival > max($tap_tolerance, $step_delay / 2) && $step < 20} {
+    while {[tap_target $name] - $arrival > max($tap_tolerance, $step_delay / 2) && $step < 20} {
         set before $arrival
         insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/clk] \
             -buffer_cell $tap_delay_cell -location [list $band_x $pin_y] -buffer_name ${name}_tap_delay_$step
@@ -618,7 +621,7 @@ foreach iterm $partition_clocks {
         set step_delay [expr {$arrival - $before}]
     }
     puts [format "%s clk: %d trunk and %d delay buffers, arrival %.1f ps against %.1f" \
-        $name $count $step $arrival $tap_target]
+        $name $count $step $arrival [tap_target $name]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -76,7 +76,10 @@ set gate_clustering_size 20            ;# clock gates on one leaf of the gates' 
 set gate_clustering_diameter 50.0      ;# um, the diameter of such a leaf
 set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set gate_slew_limit 60.0               ;# ps at SS on the placement estimate at a gated register's clock pin: about 40 ps at TT on the global route's (sign-off: 60 ps at TT)
+# A gated register's clock slew at SS on the placement estimate. Top-12r's
+# 60 ps here read 55.45 ps at TT on its final database, against sign-off's
+# 60 ps at TT, so the limit keeps 10 ps more.
+set gate_slew_limit 50.0               ;# ps
 set gate_delay_cell BUFx2_ASAP7_75t_L
 set gate_delay_threshold 10.0           ;# ps before the free registers' mean
 set setup_margin 10                    ;# ps

@@ -218,20 +218,20 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
 }
 set ::tap_buffers 0
 
-# Each partition's clock pin with its arrival and target (late, SS)
+# Each partition's clock pin with its arrival and target (late, SS): the
+# registers' mean latency less the partition's insertion delay at the pin's
+# slew
 proc tap_readings {} {
     global blackboxes
-    set latency [clock_latency_summary clk SS]
-    set register_latency [dict get $latency registers mean]
-    set lead [block_insertion_delay [view_dir plb_sweep]/plb_sweep_SS.lib clk]
-    set target [expr {$register_latency - $lead}]
+    set register_latency [dict get [clock_latency_summary clk SS] registers mean]
     set readings {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $blackboxes} {
             continue
         }
-        set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-        lappend readings [list [$inst getName] $arrival $target]
+        set name [$inst getName]
+        set target [expr {$register_latency - [pin_insertion_delay $name SS]}]
+        lappend readings [list $name [tap_arrival $name] $target]
     }
     return $readings
 }
@@ -253,10 +253,101 @@ proc tap_arrival {name} {
     return [get_property [get_pins $name/clk] arrival_max_rise]
 }
 
+# The earliest arrival that a tap reaches with the last buffer before its
+# pin at any of tap_tune_cells; the buffer keeps its cell
+proc tap_earliest {name} {
+    global tap_tune_cells
+    set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set cell [[$driver getMaster] getName]
+    set earliest [tap_arrival $name]
+    foreach trial $tap_tune_cells {
+        replace_cell [get_cells [$driver getName]] $trial
+        set earliest [expr {min($earliest, [tap_arrival $name])}]
+    }
+    replace_cell [get_cells [$driver getName]] $cell
+    return $earliest
+}
+
+# REGISTER TREE DELAY
+# The far partitions' trunks cannot bring their pins earlier than about
+# 200 ps at SS (top-12r: u_sweep1's at 202.5 ps with its last buffer at
+# BUFx12f_SL), and the partition's registers arrive about 212 ps after the
+# pin, so they arrived 25 to 31 ps after the top's registers (mean 384.7
+# ps) in flat timing, and the chip's mean clock arrival, from which the
+# port delays count, moved 19 ps from the top's. When a tap at its fastest
+# last buffer is still later than its target by more than half of
+# tap_tolerance, the register tree's root therefore takes delay buffers,
+# ahead of the tree and after the taps' branches, that bring the registers'
+# mean later by that much: whole buffers while short by more than half a
+# step, then the last one's size nearest the aim.
+set ::tree_delay_buffers 0
+proc delay_register_tree {amount} {
+    global tap_delay_cell tap_tune_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # The net that the taps branch from
+    set taps [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *_tap_root]
+    if {![llength $taps]} {
+        error "no partition tap root"
+    }
+    set branch [[[$block findInst [lindex $taps 0]] findITerm A] getNet]
+    set loads {}
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne "NULL" && [[$iterm getInst] getName] ni $taps} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
+        error "no register tree on the taps' branch net [$branch getName]"
+    }
+    puts "register tree: root loads [lmap iterm $loads {[$iterm getInst] getName}]"
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set start [dict get [clock_latency_summary clk SS] registers mean]
+    set aim [expr {$start + $amount}]
+    set mean $start
+    set step 0.0
+    set driver ""
+    while {$aim - $mean > $step / 2 && $::tree_delay_buffers < 20} {
+        set before $mean
+        set net [[lindex $loads 0] getNet]
+        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $tap_delay_cell \
+            -location $location -buffer_name tree_delay_[incr ::tree_delay_buffers]
+        set driver [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+        set mean [dict get [clock_latency_summary clk SS] registers mean]
+        set step [expr {$mean - $before}]
+    }
+    if {$driver ne ""} {
+        set best [[$driver getMaster] getName]
+        set best_error [expr {abs($aim - $mean)}]
+        foreach cell $tap_tune_cells {
+            replace_cell [get_cells [$driver getName]] $cell
+            set error [expr {abs($aim - [dict get [clock_latency_summary clk SS] registers mean])}]
+            if {$error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        replace_cell [get_cells [$driver getName]] $best
+    }
+    puts [format "register tree: %d delay buffers at the root, registers' mean %.1f to %.1f ps against %.1f ps" \
+        $::tree_delay_buffers $start [dict get [clock_latency_summary clk SS] registers mean] $aim]
+}
+
 proc tune_partition_taps {} {
     global tap_tolerance tap_delay_cell tap_tune_cells
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set late 0.0
+    foreach reading [tap_readings] {
+        lassign $reading name arrival target
+        set late [expr {max($late, [tap_earliest $name] - $target)}]
+    }
+    if {$late > $tap_tolerance / 2.0} {
+        delay_register_tree $late
+    }
     foreach reading [tap_readings] {
         lassign $reading name arrival target
         if {abs($target - $arrival) <= $tap_tolerance} {
@@ -272,23 +363,25 @@ proc tune_partition_taps {} {
             insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $name/clk] \
                 -buffer_cell $tap_delay_cell -location $location -buffer_name ${name}_tap_eco_[incr ::tap_buffers]
             set arrival [tap_arrival $name]
+            set target [expr {[dict get [clock_latency_summary clk SS] registers mean] - [pin_insertion_delay $name SS]}]
             set step [expr {$arrival - $before}]
         }
-        # The last buffer's cell, nearest the target
+        # The last buffer's cell, nearest the target at the slew it gives
+        set register_latency [dict get [clock_latency_summary clk SS] registers mean]
         set driver [[[$iterm getNet] getFirstOutput] getInst]
         set best [[$driver getMaster] getName]
-        set best_error [expr {abs($target - $arrival)}]
+        set best_error [expr {abs($register_latency - [pin_insertion_delay $name SS] - $arrival)}]
         foreach cell $tap_tune_cells {
             replace_cell [get_cells [$driver getName]] $cell
-            set error [expr {abs($target - [tap_arrival $name])}]
+            set error [expr {abs($register_latency - [pin_insertion_delay $name SS] - [tap_arrival $name])}]
             if {$error < $best_error} {
                 set best $cell
                 set best_error $error
             }
         }
         replace_cell [get_cells [$driver getName]] $best
-        puts [format "tap %s: tuned to %.1f ps against %.1f ps, last buffer %s %s" \
-            $name [tap_arrival $name] $target [$driver getName] $best]
+        puts [format "tap %s: tuned to %.1f ps against %.1f ps, last buffer %s %s" $name [tap_arrival $name] \
+            [expr {$register_latency - [pin_insertion_delay $name SS]}] [$driver getName] $best]
     }
 }
 
