@@ -90,8 +90,8 @@ build/$(1)/stamps/place: build/$(1)/2_3_pins.odb FORCE
 build/$(1)/3_1_place.odb: build/$(1)/stamps/place
 	$$(call openroad_stage,$(1),place)
 
-build/$(1)/stamps/cts: build/$(1)/3_1_place.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/cts.tcl flow/$(1)/clock.tcl)
+build/$(1)/stamps/cts: build/$(1)/3_1_place.odb $$($(1)_TAP_TABLES) FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/cts.tcl flow/$(1)/clock.tcl $$($(1)_TAP_TABLES))
 
 build/$(1)/4_1_cts.odb: build/$(1)/stamps/cts
 	$$(call openroad_stage,$(1),cts)
@@ -108,8 +108,8 @@ build/$(1)/stamps/route: build/$(1)/5_1_grt.odb FORCE
 build/$(1)/5_2_route.odb: build/$(1)/stamps/route
 	$$(call openroad_stage,$(1),route)
 
-build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl flow/eco_rounds.tcl flow/eco_last.tcl flow/$(1)/eco.tcl)
+build/$(1)/stamps/eco: build/$(1)/5_2_route.odb $$($(1)_TAP_TABLES) FORCE
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/eco.tcl flow/eco_rounds.tcl flow/eco_last.tcl flow/$(1)/eco.tcl $$($(1)_TAP_TABLES))
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),eco)
@@ -170,6 +170,13 @@ plb_top_VIEWS = build/plb_sweep/views/plb_sweep.lef \
     build/plb_sweep/views/plb_sweep_SS.lib \
     build/plb_sweep/views/plb_sweep_TT.lib \
     build/plb_sweep/views/plb_sweep_FF.lib
+
+# The partition's insertion delay against its clock pin's slew, which the
+# top's taps are tuned to, is written with each timing view.
+plb_top_TAP_TABLES = $(foreach corner,SS TT FF,build/plb_sweep/views/plb_sweep_$(corner).latency)
+
+build/plb_sweep/views/plb_sweep_%.latency: build/plb_sweep/views/plb_sweep_%.lib
+	@test -f $@
 
 # KIT FILES FOR THE GDS
 PYTHON_EXE ?= python3
