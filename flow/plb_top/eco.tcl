@@ -301,6 +301,26 @@ proc delay_register_tree {amount} {
     if {![llength $loads]} {
         error "no register tree on the taps' branch net [$branch getName]"
     }
+    # A repeater that the design repair put on the clk port's net keeps it:
+    # the delay goes behind it, so that the taps' net and its extraction
+    # stay as they are.
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] ne "NULL"} {
+        set repeater [[lindex $loads 0] getInst]
+        set output {}
+        foreach iterm [$repeater getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend output $iterm
+            }
+        }
+        if {[llength $output] == 1 && [string match BUF* [[$repeater getMaster] getName]]} {
+            set loads {}
+            foreach iterm [[[lindex $output 0] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+    }
     puts "register tree: root loads [lmap iterm $loads {[$iterm getInst] getName}]"
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     lassign [[lindex $loads 0] getAvgXY] found x y
