@@ -280,10 +280,13 @@ proc tap_earliest {name} {
 # tap_tolerance, the register tree's root therefore takes delay buffers,
 # ahead of the tree and after the taps' branches, that bring the registers'
 # mean later by that much: whole buffers while short by more than half a
-# step, then the last one's size nearest the aim.
+# step, then the last one's size nearest the aim. A later round that finds
+# every tap early by more than that sizes the last one again (trial
+# top-13b: one buffer aimed at +36.0 ps on the round's estimate gave
+# +41.3 ps at the next extraction, the latest tap 5.6 ps early).
 set ::tree_delay_buffers 0
 proc delay_register_tree {amount} {
-    global tap_delay_cell tap_tune_cells
+    global tap_delay_cell tap_tolerance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     # The net that the taps branch from
@@ -322,26 +325,28 @@ proc delay_register_tree {amount} {
         }
     }
     puts "register tree: root loads [lmap iterm $loads {[$iterm getInst] getName}]"
+    # Past the delay buffers of an earlier round, the last of which is
+    # sized again
+    set driver ""
+    while {[llength $loads] == 1 && [string match tree_delay_* [[[lindex $loads 0] getInst] getName]]} {
+        set driver [[lindex $loads 0] getInst]
+        set loads {}
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     lassign [[lindex $loads 0] getAvgXY] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set start [dict get [clock_latency_summary clk SS] registers mean]
     set aim [expr {$start + $amount}]
-    set mean $start
-    set step 0.0
-    set driver ""
-    while {$aim - $mean > $step / 2 && $::tree_delay_buffers < 20} {
-        set before $mean
-        set net [[lindex $loads 0] getNet]
-        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $tap_delay_cell \
-            -location $location -buffer_name tree_delay_[incr ::tree_delay_buffers]
-        set driver [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
-        set mean [dict get [clock_latency_summary clk SS] registers mean]
-        set step [expr {$mean - $before}]
-    }
-    if {$driver ne ""} {
+    # The last buffer's cell nearest the aim
+    proc size_tree_delay {driver aim} {
+        global tap_tune_cells
         set best [[$driver getMaster] getName]
-        set best_error [expr {abs($aim - $mean)}]
+        set best_error [expr {abs($aim - [dict get [clock_latency_summary clk SS] registers mean])}]
         foreach cell $tap_tune_cells {
             replace_cell [get_cells [$driver getName]] $cell
             set error [expr {abs($aim - [dict get [clock_latency_summary clk SS] registers mean])}]
@@ -351,9 +356,30 @@ proc delay_register_tree {amount} {
             }
         }
         replace_cell [get_cells [$driver getName]] $best
+        return [dict get [clock_latency_summary clk SS] registers mean]
     }
-    puts [format "register tree: %d delay buffers at the root, registers' mean %.1f to %.1f ps against %.1f ps" \
-        $::tree_delay_buffers $start [dict get [clock_latency_summary clk SS] registers mean] $aim]
+    set mean $start
+    if {$driver ne ""} {
+        set mean [size_tree_delay $driver $aim]
+    }
+    set step 0.0
+    set inserted 0
+    while {$aim - $mean > max($tap_tolerance / 2.0, $step / 2) && $::tree_delay_buffers < 20} {
+        set before $mean
+        set net [[lindex $loads 0] getNet]
+        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $tap_delay_cell \
+            -location $location -buffer_name tree_delay_[incr ::tree_delay_buffers]
+        set driver [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+        set mean [dict get [clock_latency_summary clk SS] registers mean]
+        set step [expr {$mean - $before}]
+        set inserted 1
+    }
+    if {$inserted} {
+        set mean [size_tree_delay $driver $aim]
+    }
+    puts [format "register tree: %s last at the root, registers' mean %.1f to %.1f ps against %.1f ps" \
+        [expr {$driver eq "" ? "no delay buffer" : "delay buffer [$driver getName] [[$driver getMaster] getName]"}] \
+        $start [dict get [clock_latency_summary clk SS] registers mean] $aim]
 }
 
 proc tune_partition_taps {} {
@@ -365,7 +391,8 @@ proc tune_partition_taps {} {
         lassign $reading name arrival target
         set late [expr {max($late, [tap_earliest $name] - $target)}]
     }
-    if {$late > $tap_tolerance / 2.0} {
+    if {$late > $tap_tolerance / 2.0 || ($late < -$tap_tolerance / 2.0 && \
+            [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] tree_delay_*]])} {
         delay_register_tree $late
     }
     foreach reading [tap_readings] {
