@@ -211,7 +211,11 @@ reviews' findings.
        at most 15 registers, the gates' tree is clustered like the
        registers', the scan chains take each gate's registers together,
        the tree's leaves are BUFx6f, and the hold margin is 2 ps
-       (runs/hold-buffers.rst, runs/top-11.rst).
+       (runs/hold-buffers.rst, runs/top-11.rst). From top-13 the
+       insertion delay is the partition's registers' mean arrival past
+       the pin, with the derates, at the pin's slew, and a tap that its
+       trunk cannot bring on target delays the register tree's root
+       instead (runs/top-13.rst).
      - scripts/clock_latency.tcl on top-7's final database: register
        spread 117.0 ps at SS (top-6b 174.3 ps), SRAM pins inside the
        register range, partitions 18 to 38 ps early at SS; 4,405 hold

@@ -12,16 +12,17 @@ Every figure that depends on the layout is in the generated tables
 databases, views and sign-off runs made it. ``make integration-figures
 INTEGRATION_RUN=NAME`` writes them from a build with
 scripts/integration_figures.tcl, and doc/integration_figures.rst is that
-file as written, not edited by hand. The tables name run release-1.1,
-release 1.1's ``make signoff`` (runs/release-1.1.rst), and are the
-released layout's.
+file as written, not edited by hand. The tables name run top-13r,
+release 1.2's ``make signoff`` (runs/top-13.rst), and are the released
+layout's.
 
 What is signed off: the partition read SIGNOFF PASS in that run. The top
-passed every check but record, whose figures had moved from top-10's as
-the design changed (the table "Sign-off and own checks" gives the run's
-verdicts); ``signoff run --record`` on the same databases read
-SIGNOFF PASS (29 checks; record not applicable, as it wrote the figures) and recorded its figures in runs/signoff.csv. Every own
-check passed except the top's register mean latency (below, Open items).
+passed every check but record, whose figures had moved from release-1.1's
+as the design changed (the table "Sign-off and own checks" gives the
+run's verdicts); ``signoff run --record`` on the same databases read
+SIGNOFF PASS at both levels and recorded the figures in
+runs/signoff.csv. Every own check passed, flat timing of the top with its
+partitions and the top's clock targets among them.
 
 Hand-off files
 --------------
@@ -301,14 +302,14 @@ Figures of the layout
 Open items
 ----------
 
-- The top's register clock latency at SS has a mean of 403.5 ps against
-  the specification's 400 ps (``make clock-targets``, signoff/pending);
-  the spread, the SRAM clock pins, the partition taps and the hold-buffer
-  count meet their targets. The chip's tree balances to the mean
-  insertion delay of the table "Insertion delay from the block's pins",
-  whatever it is.
-- Hold at FF is met with little margin: +0.5 ps at the top and in flat
-  timing of the top with its partitions (table "Sign-off and own
+- The partition's registers arrive a mean insertion delay behind its clk
+  pin that grows with the pin's slew (about 196 ps at no slew and 212 ps
+  at 60 ps, at SS with the derates); the Liberty view's clock-tree arcs
+  are written at no slew and without the derates and read about 10 to 25
+  ps less. The chip's tree balances to the table "Insertion delay from the
+  block's pins", which is measured at the block's own clk pin.
+- Hold at FF is met with little margin: +1.33 ps at the top and +1.3 ps
+  in flat timing of the top with its partitions (table "Sign-off and own
   checks").
 - The fakeram macros make every SRAM figure an estimate (Estimates,
   above).

@@ -427,6 +427,40 @@ router's markers.
      - 0
      - 0
      - plb_sweep 3,821, plb_top 6,275 (1,418 hold buffers)
+   * - top-13a
+     - plb_top
+     - 6f8c0e4 on top-12r's placement and partition views, 5 threads
+     - ECO round 1, stopped (runs/top-13.rst)
+     - -10.91 (round 1's reading)
+     - not read
+     - -29.16 (round 1's reading)
+     - 0
+     - 0
+     - not read
+   * - top-13b
+     - plb_top
+     - bcf98d3's ECO on top-13a's detailed route, 5 threads
+     - final database (runs/top-13.rst)
+     - +11.38 (the ECO's last reading); flat +8.4 by hand
+     - 0
+     - +1.70; flat +1.7 by hand
+     - 0
+     - 0
+     - not read (1,539 hold buffers)
+   * - top-13r
+     - both
+     - 9d27c01 (started at 6f8c0e4, moved to bcf98d3 before the top's
+       stages, restarted at 9d27c01 in its ECO), fresh clone, empty
+       build, 10 threads
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top 29 passed, record
+       failed; SIGNOFF PASS at both levels with ``--record``; every own
+       check passes
+     - plb_sweep +8.4, plb_top +21.97, flat +8.4
+     - 0
+     - +2.5, +1.33, flat +1.3
+     - 0
+     - 0
+     - plb_sweep 3,821, plb_top 6,291 (1,529 hold buffers)
 
 Records:
 
@@ -468,6 +502,9 @@ Records:
 - ``top-11.rst``: the trials toward release 1.1 on the top's clock gates,
   scan order, hold margin, partition taps and ECO target.
 - ``release-1.1.rst``: release 1.1's ``make signoff`` and ``--record`` runs.
+- ``top-13.rst``: why the partitions' registers trailed the top's in flat
+  timing, the tap target from the partition's insertion delay at the
+  pin's slew, the register tree's root delay, and run top-13r.
 - ``top-12.rst``: the top's register latency, the builder's subtrees below
   the clock gates, and the trees that replace them.
 - ``mutants-bench.rst``: the bench's list-order check, its bad inputs, the
