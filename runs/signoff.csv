@@ -21,16 +21,16 @@ plb_top,bench_pass_cycles,8430
 plb_top,bench_pass_cycles_ordered,8433
 plb_top,bench_pass_cycles_spread,9489
 plb_top,bench_window_load_cycles,5
-plb_top,cell_area_um2,6489.28
+plb_top,cell_area_um2,6290.99
 plb_top,core_area_um2,80827.6
 plb_top,die_area_um2,82069.9
 plb_top,excepted_endpoints,736
 plb_top,exceptions,32
-plb_top,hold_slack_ns,0.000547
+plb_top,hold_slack_ns,0.001327
 plb_top,max_delays_ns,15.9375
 plb_top,period_ns,0.9375
-plb_top,power_mw,211.936
-plb_top,setup_slack_ns,0.022568
+plb_top,power_mw,211.691
+plb_top,setup_slack_ns,0.021965
 plb_top,synth_cells,35678
 plb_top,timed_endpoints,49678
-plb_top,wire_length_um,581328
+plb_top,wire_length_um,575443

@@ -11,8 +11,8 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 ![plb_top after detailed routing (run top-13r): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top13r.png)
 
-Release 1.2 is commit RELEASE_COMMIT, which adds the records of run top-13r
-(runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
+Release 1.2 is the commit that records run top-13r's figures in
+runs/signoff.csv (runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
 from a fresh clone with an empty build folder. It ran in two parts
 (runs/top-13.rst says how): make's content stamps kept the stages whose
 inputs had not changed, and every stage's inputs are 9d27c01's. A single
