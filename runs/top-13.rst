@@ -163,6 +163,9 @@ Run top-13r
 - Every stage's inputs are therefore those of 9d27c01. A single
   uninterrupted ``make signoff`` of 9d27c01 has not been run.
 
+Release 1.2 is commit 61ef0fe, which records this run's figures in
+runs/signoff.csv.
+
 Results:
 
 .. list-table::

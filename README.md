@@ -11,7 +11,7 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 ![plb_top after detailed routing (run top-13r): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top13r.png)
 
-Release 1.2 is the commit that records run top-13r's figures in
+Release 1.2 is commit 61ef0fe, which records run top-13r's figures in
 runs/signoff.csv (runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
 from a fresh clone with an empty build folder. It ran in two parts
 (runs/top-13.rst says how): make's content stamps kept the stages whose
@@ -19,7 +19,8 @@ inputs had not changed, and every stage's inputs are 9d27c01's. A single
 uninterrupted `make signoff` of 9d27c01 or of the release commit has not
 been run. The release commit adds to 9d27c01 only runs/signoff.csv as
 `signoff run --record` wrote it, the records, the pictures, the hand-off
-notes' figures and these notes.
+notes and their figures, these notes and documents, and an empty
+signoff/pending; its flow and databases are 9d27c01's.
 
 In that run the partition `plb_sweep` read SIGNOFF PASS (29 checks). The
 top `plb_top` passed 29 checks and failed only record, since its figures
