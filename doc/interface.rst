@@ -208,7 +208,8 @@ an unlisted address reads zero. No register has a read side effect.
      - RO
      - 0
      - largest conflict-free window-load round trip of the last finished
-       pass, in clk edges, 8 bits per partition (7:0 partition 0)
+       pass, in clk edges, 8 bits per partition (7:0 partition 0); 0 for a
+       partition that had no unwaited window load in the pass
    * - 0x001C
      - MBIST_FAIL
      - RO
@@ -254,13 +255,15 @@ the specification's (List encoding, and Sweep, Stream).
        beat.
    * - words in a beat
      - A beat carries words of one list only. A list starts in bits 63:0, and
-       a list of an odd number of words ends with a null word in bits 127:64.
+       a list of an odd number of words ends with a null word, all 64 bits
+       zero, in bits 127:64.
    * - beats of a list
      - The beats of a list follow one another, with no beat of another list
        between them.
    * - lists of one partition
      - Lists leave in the partition's sweep order, so h0 never decreases from
-       one list of a partition to its next.
+       one list of a partition to its next. The sets of one partition are
+       disjoint runs of sorted indices.
    * - lists of one set
      - A set whose tokens need more than 32 words leaves as several lists,
        each led by the same SET token, one after another among its
@@ -415,7 +418,8 @@ answers that the receiver asked for and has room for.
    * - ctl_done
      - out
      - 1
-     - every set is swept and every list word taken; held until ctl_start
+     - every set is swept and every list word taken; held until ctl_start;
+       low after reset
    * - ctl_pairs
      - out
      - 32

@@ -337,8 +337,13 @@ at most 64 x sqrt(RADIUS_SQ) units is a hit. A listed pair can be up to
 64 x sqrt(3) = 111 units farther than that. The list radius (cutoff plus skin)
 is set with RADIUS_SQ = ceil(r_list / 64)^2, and the force pipeline's exact
 cutoff test drops the extra pairs; a skin of more than 111 units (0.7% of the
-cell side) keeps every pair within the cutoff plus skin. The lanes are three
-pipeline stages: difference and truncation, squares, sum and compare.
+cell side) keeps every pair within the cutoff plus skin. RADIUS_SQ is meant
+to be at most 0x10000, a list radius of one cell side; a larger value still
+lists only pairs of the half shell. The cycle goal holds for RADIUS_SQ up to
+0x10000.
+
+The lanes are three pipeline stages: difference and truncation, squares, sum
+and compare.
 
 Neighborhoods larger than a window half
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +454,8 @@ List stream
 The merger sends, in each pass, every slot-map beat, then the lists of the
 four partitions, then one end-of-pass beat. It takes a whole list from one
 partition at a time, choosing partitions round-robin among those with a list
-ready, and packs its words two to a beat (word 0 in bits 63:0). A list of an
-odd number of words ends with a null word in bits 127:64. The order of lists
-from different partitions is free. Within one partition lists keep their
+ready, and packs its words two to a beat (word 0 in bits 63:0). The order of
+lists from different partitions is free. Within one partition lists keep their
 order.
 
 .. list-table:: Beat kinds
@@ -482,9 +486,9 @@ Reference model and canonical form
 ----------------------------------
 
 The reference model gives, for a pass, the slot map bit for bit, the pair set,
-and the end-of-pass beat bit for bit. Which set a pair is listed under and
-how the lists of different partitions interleave are left to the
-implementation, so the pairs are compared in canonical form: the decoded
+and the end-of-pass beat bit for bit. How the lists of different partitions
+interleave is left to the implementation, so the pairs are compared in
+canonical form: the decoded
 pairs (i, j) with i the held particle, as a set in which no pair may appear
 twice. The order that the list stream does fix is given in the interface
 document (List stream order), and the bench checks it separately.
@@ -528,7 +532,9 @@ already seen the acknowledge, it only waits for ``xack_s`` to fall.
 
 A round trip is two clk synchronizer stages, one access cycle, two cfg_clk
 synchronizer stages, the port registers and the extra cycle above: 6 to 7
-cfg_clk edges from ``cfg_req`` to ``cfg_ack``.
+cfg_clk edges from ``cfg_req`` to ``cfg_ack`` at the rated clocks. The
+handshake works at any ratio of the two clocks, and cfg_clk may stop while no
+access is in progress.
 
 Resets
 ------

@@ -58,9 +58,9 @@ same databases. runs/signoff.csv holds the figures that `signoff run
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| pass of 2,048 particles at 4 per cell | 9,000 cycles at most | 8,430 | bench test=workload | met |
+| pass of 2,048 particles at 4 per cell, RADIUS_SQ up to 0x10000 | 9,000 cycles at most | 8,430 | bench test=workload | met |
 | same, in cell order | reported | 8,433 | bench test=ordered | figure |
-| same, counts spread by one | reported | 9,489 | bench test=spread | figure, over 9,000 |
+| same, counts spread by one (170 cells of five and 170 of three, the others four, in random order) | reported | 9,489 | bench test=spread | figure, over 9,000 |
 | window-load round trip | 8 cycles at most | 5 | bench test=workload, `make targets` | met |
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, each by its own MBIST_FAIL bit, and every 16-bit field | test=mbist_stuck on RTL and in each level's gatesim on its final netlist | met |
