@@ -415,7 +415,8 @@ answers that the receiver asked for and has room for.
    * - ctl_done
      - out
      - 1
-     - every set is swept and every list word taken; held until ctl_start
+     - every set is swept, every list word taken and every row and window
+       request of the pass answered; held until ctl_start
    * - ctl_pairs
      - out
      - 32

@@ -233,7 +233,11 @@ During the sweep ``plb_celltab`` serves row-boundary requests from the four
 partitions. A request names a row r; the answer is nine 12-bit boundaries
 b0 to b8, where cell x of the row holds sorted indices b_x to b_(x+1) - 1. The
 four words of a row (words 2r and 2r + 1 of both macros) are read in two
-cycles. Requests from the partitions are served in round-robin order.
+cycles. Requests from the partitions are served in round-robin order. Outside
+the sweep the request queues are held empty. A partition raises its done only
+once its own walk of the home rows has ended and every row and window request
+it made is answered, so the queues are already empty when the sweep ends and
+a new pass never receives an answer to a request of the last one.
 
 Sweep
 -----

@@ -72,6 +72,8 @@ module plb_celltab (
   // ROW REQUEST QUEUES
   // Every request that arrives is taken. Ready is high only while all
   // eight entries are free, since up to seven more may follow its fall.
+  // Outside the sweep the queues are held empty, so no request is served in
+  // a pass other than its own.
   localparam int DEPTH = 8;
 
   logic [5:0] queue [4][DEPTH];
@@ -95,6 +97,13 @@ module plb_celltab (
         queue_used[p] <= 4'd0;
       end
       row_ready <= 4'd0;
+    end else if (!phase_rows) begin
+      for (int p = 0; p < 4; p++) begin
+        queue_head[p] <= 3'd0;
+        queue_tail[p] <= 3'd0;
+        queue_used[p] <= 4'd0;
+      end
+      row_ready <= 4'hf;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (row_valid[p]) begin

@@ -50,6 +50,7 @@ module plb_sched #(
   // ENCODER
   input  logic         room,
   input  logic         lenc_idle,
+  input  logic         wload_idle,
 
   output logic         overflow,
   output logic         done
@@ -593,8 +594,11 @@ module plb_sched #(
       sets_in_flight <= sets_in_flight + (issue && current_end && current_last ? 4'd1 : 4'd0)
                         - (hit_valid && hit_last ? 4'd1 : 4'd0);
 
-      // the encoder's idle is registered, so it is sampled over a few cycles
-      if (state == P_END && fifo_count == 4'd0 && !current_valid && sets_in_flight == 4'd0 && lenc_idle) begin
+      // The encoder's and loader's idles are registered, so they are sampled
+      // over a few cycles. The loader may still walk empty home rows after
+      // the last set, and done waits for its last row answer.
+      if (state == P_END && fifo_count == 4'd0 && !current_valid && sets_in_flight == 4'd0 && lenc_idle
+          && wload_idle) begin
         quiet <= quiet == 2'd3 ? quiet : quiet + 2'd1;
       end else begin
         quiet <= '0;

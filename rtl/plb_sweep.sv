@@ -130,6 +130,7 @@ module plb_sweep #(
   logic          release_valid;
   logic          release_half;
   logic [1:0]    half_full;
+  logic          wload_idle;
   logic [7:0]    wload_max;
 
   plb_wload u_wload (
@@ -176,6 +177,7 @@ module plb_sweep #(
     .release_valid    (release_valid),
     .release_half     (release_half),
     .half_full        (half_full),
+    .idle             (wload_idle),
     .wload_max        (wload_max)
   );
 
@@ -238,6 +240,7 @@ module plb_sweep #(
     .hit_last         (hit_last),
     .room             (room),
     .lenc_idle        (lenc_idle),
+    .wload_idle       (wload_idle),
     .overflow         (overflow),
     .done             (done)
   );

@@ -62,6 +62,7 @@ module plb_wload (
   input  logic         release_half,
   output logic [1:0]   half_full,
 
+  output logic         idle,                 // no request of the pass left to send or answer
   output logic [7:0]   wload_max
 );
 
@@ -429,6 +430,16 @@ module plb_wload (
   end
 
   assign held_done = held_word && held_left == 4'd1;
+
+  // IDLE
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= row_state == R_IDLE && !group_busy && !plan_pending && load_state == L_IDLE
+              && !held_pending && requests_due == 3'd0 && words_due == 6'd0 && held_left == 4'd0;
+    end
+  end
 
   assign shadow_wr = held_word;
   assign shadow_data = rsp_data;
