@@ -223,7 +223,8 @@ an unlisted address reads zero. No register has a read side effect.
 ``PASS_BEATS`` and ``RADIUS_SQ`` are copied when the first beat of a pass is
 taken. A write during a pass takes effect from the next pass and reads back
 at once. ``PASS_CYCLES``, ``PAIRS``, ``WLOAD_MAX`` and ``STATUS`` bits 7:4 and
-15:8 change together in the cycle that the end-of-pass beat is taken. A read
+15:8 change together in the cycle that the end-of-pass beat is taken, on the
+clk edge that takes it, which is also the edge at which BUSY falls. A read
 that meets that cycle returns either all old or all new values of a register,
 and which is free.
 

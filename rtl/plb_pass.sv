@@ -174,7 +174,7 @@ module plb_pass (
       if (take_first) begin
         epoch <= !epoch;
       end
-      if ((state == FINISH) && eop_taken) begin
+      if (pass_end) begin
         eop_pass <= eop_pass + 8'd1;
       end
     end
@@ -223,33 +223,29 @@ module plb_pass (
   end
 
   // END OF PASS
+  // pass_end is not registered, so that the registers load the pass's
+  // results on the edge that takes the end-of-pass beat, with BUSY's fall.
   always_ff @(posedge clk) begin
     if (rst) begin
       eop_req <= 1'b0;
-      pass_end <= 1'b0;
     end else begin
       eop_req <= (state_next == FINISH);
-      pass_end <= (state == FINISH) && eop_taken;
     end
   end
 
-  // PASS CYCLES
-  // Edges from the one that took the first beat to the one that took the
-  // end-of-pass beat.
-  logic [31:0] cycle_count;
+  assign pass_end = (state == FINISH) && eop_taken;
 
+  // PASS CYCLES
+  // Counts from the edge that took the first beat, so that at pass_end it
+  // holds the pass's cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_count <= 32'd0;
       pass_cycles <= 32'd0;
     end else begin
       if (take_first) begin
-        cycle_count <= 32'd1;
+        pass_cycles <= 32'd1;
       end else if (status_busy) begin
-        cycle_count <= cycle_count + 32'd1;
-      end
-      if ((state == FINISH) && eop_taken) begin
-        pass_cycles <= cycle_count;
+        pass_cycles <= pass_cycles + 32'd1;
       end
     end
   end
