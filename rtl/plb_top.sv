@@ -245,7 +245,8 @@ module plb_top (
     .pass_cycles     (pass_cycles)
   );
 
-  assign pos_ready = sort_pos_ready & rst_n;
+  // Low in shift mode too, since the pass logic's ready flop shifts scan data
+  assign pos_ready = sort_pos_ready & rst_n & ~test_mode;
 
   // STAGING BUFFER
   plb_sram_256x256 u_stage0 (
