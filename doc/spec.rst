@@ -504,13 +504,12 @@ cfg_clk side (``plb_regs``):
   cycle in which ``req_q`` is low and hold while it is high. A cfg_rst_n that
   falls near an edge can then leave ``req_q`` high only with the address and
   data that were on the port, never a mix of cleared and loaded bits.
-- A small state machine (idle, request, acknowledge) sets ``xreq`` once
-  ``req_q`` is high in idle, drops it when the synchronized acknowledge
-  ``xack_s`` is seen, and raises ``cfg_ack`` with ``cfg_rdata`` one cfg_clk
-  cycle later. The extra cycle keeps ``cfg_rdata`` clear of a repeated access
-  after a clk reset that ends just before the acknowledge is seen. It
-  returns to idle only when both ``req_q`` and ``xack_s`` are low. A finished
-  access is never repeated, however long the requester holds ``cfg_req``.
+- A small state machine (idle, request, capture, offer, acknowledge) sets
+  ``xreq`` once ``req_q`` is high in idle, drops it when the synchronized
+  acknowledge ``xack_s`` is seen outside a clk reset, and raises ``cfg_ack``
+  with ``cfg_rdata`` one cfg_clk cycle later. It returns to idle only when
+  both ``req_q`` and ``xack_s`` are low. A finished access is never repeated,
+  however long the requester holds ``cfg_req``.
 
 clk side:
 
@@ -521,13 +520,30 @@ clk side:
 - ``xack`` passes a two-stage synchronizer back to cfg_clk. The read data is
   held from before ``xack`` rises until ``xreq`` falls.
 
-A clk-domain reset in the middle of an access clears ``xack``. If the cfg side
-was still waiting, the access is performed again after the reset with the
-same address and data (no register has a read side effect). If it had
-already seen the acknowledge, it only waits for ``xack_s`` to fall.
+The cfg_clk side sees the clk-domain reset as ``rst_at_cfg``, from a
+``plb_reset_sync`` of its own on cfg_clk. It rises with ``rst_n`` and falls
+on the second cfg_clk edge after ``rst_n`` rises, which is after the clk side
+has left its reset. A clk-domain reset clears ``xack`` and the registers,
+but an acknowledge already inside the synchronizer can still reach the
+cfg_clk side, so while ``rst_at_cfg`` is high:
+
+- The request state ignores ``xack_s`` and keeps ``xreq`` high. The clk side
+  performs the access after its release with the same address and data (no
+  register has a read side effect).
+- In the offer state, the first cycle of ``cfg_ack``, the acknowledge is
+  hidden at the port at once, so it is never seen there. The state machine
+  lowers ``cfg_ack`` and returns to the request state, and the access is
+  performed again after the release.
+- In the acknowledge state the access was seen acknowledged before the
+  reset. ``cfg_ack`` stays high, and the state machine waits for ``req_q``
+  to fall as usual.
+
+While ``rst_at_cfg`` is high the acknowledge synchronizer empties, so the
+first ``xack_s`` taken after it falls comes from an access performed after
+the reset.
 
 A round trip is two clk synchronizer stages, one access cycle, two cfg_clk
-synchronizer stages, the port registers and the extra cycle above: 6 to 7
+synchronizer stages, the port registers and the capture cycle: 6 to 7
 cfg_clk edges from ``cfg_req`` to ``cfg_ack``.
 
 Resets
@@ -536,13 +552,17 @@ Resets
 ``rst_n`` resets the clk domain and ``cfg_rst_n`` the cfg_clk domain. Each is
 asserted asynchronously and released through a two-stage synchronizer of its
 own domain (``plb_reset_sync``, whose flops have an asynchronous clear and are
-the only ones outside the scan chains). All other registers reset
+the only ones outside the scan chains). ``rst_n`` also has a third one on
+cfg_clk, whose output ``rst_at_cfg`` tells the register port's cfg_clk side
+that the clk domain is in reset. All other registers reset
 synchronously on the synchronized reset, or not at all. The partitions get
 the top's synchronized clk reset through one register stage each.
 
-``pos_ready`` and ``list_valid`` are ANDed with ``rst_n`` and ``cfg_ack``
-with ``cfg_rst_n`` at the port, so no port completes a transfer on the first
-edge of a reset.
+``pos_ready`` and ``list_valid`` are ANDed with ``rst_n`` at the port, and
+``cfg_ack`` with ``cfg_rst_n`` and, in the offer state, with the inverse of
+``rst_at_cfg``, so no port completes a transfer on the first edge of a
+reset. ``pos_ready`` is also ANDed with the inverse of ``test_mode``,
+because its flop shifts scan data in shift mode.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -553,8 +573,10 @@ edge of a reset.
      - The pass in progress is abandoned: beats and list words not yet
        transferred are lost and the next pass starts from an empty top.
        Registers return to their reset values. After release the cell table
-       is cleared (128 cycles) before ``pos_ready`` rises. An unfinished
-       register access is performed after the release.
+       is cleared (128 cycles) before ``pos_ready`` rises. ``cfg_ack`` does
+       not rise from the fall of ``rst_n`` until the second cfg_clk edge
+       after its release. A register access not acknowledged before
+       ``rst_n`` fell is performed after the release and acknowledged then.
    * - cfg_rst_n alone
      - The cfg_clk side returns to idle with ``cfg_ack`` low. An access not
        yet seen by the clk side is dropped; one already performed stands.
@@ -565,7 +587,8 @@ edge of a reset.
 Minimum lengths. ``rst_n`` must be low for at least 4 clk cycles: the
 synchronized reset asserts at once, and every synchronous reset, the
 partition reset stage and the crossing synchronizers need two clk edges in
-reset. ``cfg_rst_n`` must be low for at least 3 cfg_clk cycles (15 ns), for
+reset. ``rst_at_cfg`` asserts at once and holds for two cfg_clk edges after
+the release, so it needs no length of its own. ``cfg_rst_n`` must be low for at least 3 cfg_clk cycles (15 ns), for
 the cfg_clk registers and the acknowledge synchronizer. Both clocks run
 during a reset.
 

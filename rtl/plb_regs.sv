@@ -4,6 +4,7 @@ module plb_regs (
   input  logic        rst,
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        rst_at_cfg,       // clk-domain reset, on cfg_clk
   input  logic        cfg_req,
   input  logic        cfg_we,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -52,18 +53,22 @@ module plb_regs (
   end
 
   // HANDSHAKE (cfg_clk)
-  // The read data is taken one cfg_clk cycle after the acknowledge is seen.
-  // A clk reset near that point can make the clk side repeat the access
-  // before it sees xreq fall, and the extra cycle lets that repeat settle.
-  typedef enum logic [1:0] {
+  // rst_at_cfg rises with rst_n and falls on the second cfg_clk edge after
+  // rst_n rises. While it is high xack_s may still carry the acknowledge of
+  // an access that the clk reset undid, so REQUEST ignores it. An
+  // acknowledge that meets rst_at_cfg in OFFER, its first cycle, was never
+  // seen at the port, so the access is asked for again.
+  typedef enum logic [2:0] {
     IDLE,
     REQUEST,
     CAPTURE,
+    OFFER,
     ACKNOWLEDGE
   } cfg_state_t;
 
   cfg_state_t  state;
   logic        xreq;
+  logic        ack_q;
   logic        xack;
   logic        xack_s;
   logic [31:0] hold;
@@ -79,7 +84,7 @@ module plb_regs (
     if (cfg_rst) begin
       state <= IDLE;
       xreq <= 1'b0;
-      cfg_ack <= 1'b0;
+      ack_q <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -89,24 +94,37 @@ module plb_regs (
           end
         end
         REQUEST: begin
-          if (xack_s) begin
+          if (xack_s && !rst_at_cfg) begin
             state <= CAPTURE;
             xreq <= 1'b0;
           end
         end
         CAPTURE: begin
-          state <= ACKNOWLEDGE;
-          cfg_ack <= 1'b1;
+          state <= OFFER;
+          ack_q <= 1'b1;
+        end
+        OFFER: begin
+          if (rst_at_cfg) begin
+            state <= REQUEST;
+            xreq <= 1'b1;
+            ack_q <= 1'b0;
+          end else begin
+            state <= ACKNOWLEDGE;
+          end
         end
         default: begin
           if (!req_q && !xack_s) begin
             state <= IDLE;
-            cfg_ack <= 1'b0;
+            ack_q <= 1'b0;
           end
         end
       endcase
     end
   end
+
+  // A clk reset hides an offered acknowledge at once. One already seen at
+  // the port stays up until the requester lowers cfg_req.
+  assign cfg_ack = ack_q && (!rst_at_cfg || (state == ACKNOWLEDGE));
 
   always_ff @(posedge cfg_clk) begin
     if (state == CAPTURE) begin
@@ -183,8 +201,6 @@ module plb_regs (
   end
 
   // READ DATA
-  // hold has no reset: after a clk reset it must keep the data of an access
-  // whose acknowledge is still on its way to the cfg_clk side.
   logic [31:0] read_word;
 
   always_comb begin

@@ -46,6 +46,18 @@ module plb_top (
     .rst       (cfg_rst)
   );
 
+  // The register port's cfg_clk side gets its own copy of the clk reset,
+  // because an acknowledge in flight when rst_n falls belongs to an access
+  // that the reset has undone.
+  logic rst_at_cfg;
+
+  plb_reset_sync u_rst_at_cfg_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst       (rst_at_cfg)
+  );
+
   // PARTITION RESET AND BIST START
   // One register per partition, placed at the partition edge
   logic [3:0] part_rst_n;
@@ -478,6 +490,7 @@ module plb_top (
     .rst               (rst),
     .cfg_clk           (cfg_clk),
     .cfg_rst           (cfg_rst),
+    .rst_at_cfg        (rst_at_cfg),
     .cfg_req           (cfg_req),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),

@@ -61,7 +61,7 @@ reason = "DLLx1 lockup latches of the last chain: one on clk between the clk flo
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset asserts asynchronously and is released through the two-stage plb_reset_sync of its own domain"
+reason = "each reset asserts asynchronously and is released through the two-stage plb_reset_sync of its own domain; rst_n also through u_rst_at_cfg_sync on cfg_clk, which tells the register port's cfg_clk side that the clk domain is in reset"
 
 [[crossing]]
 scheme = "other"
