@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # A reset held still through the shift has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n likewise, with the cfg_clk synchronizer in use.
+# cfg_rst_n likewise drives the cfg_clk-domain resets past its synchronizer.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # A reset held still through the shift has no hold relation to the clock.
 set_false_path -hold -from [get_ports cfg_rst_n]
