@@ -7,7 +7,7 @@ YOSYS = yosys
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow test-check-floorplan bumps signoff
+.PHONY: FORCE ci-flow test-check-floorplan bumps signoff test-check-constraints-plb_sweep test-check-constraints-plb_top
 
 # A stage is redone when the hash of its inputs changes, not their dates.
 # Each stamp holds the hashes of the stage's scripts and of the previous
@@ -250,11 +250,28 @@ test-check-floorplan: build/plb_sweep/3_1_place.odb
 	    fi; \
 	done
 
-# The partition through global placement, with the floorplan check
+# The placement stage's constraint check must pass on the stitched netlist
+# and fail on the case's undriven scan input, naming that pin.
+test-check-constraints-plb_sweep test-check-constraints-plb_top: test-check-constraints-%: build/%/3_1_place.odb
+	@mkdir -p build/$*/logs; log=build/$*/logs/check_constraints; \
+	if ! BLOCK=$* BUILD=build/$* $(OPENROAD) scripts/check_constraints.tcl > $$log.log 2>&1; then \
+	    echo "constraint check failed on $*'s placement ($$log.log)"; exit 1; \
+	fi; \
+	if BLOCK=$* BUILD=build/$* CHECK_CASE=tests/cases/constraints_undriven_si.tcl $(OPENROAD) scripts/check_constraints.tcl > $$log.case.log 2>&1; then \
+	    echo "constraint check passed with an undriven scan input ($$log.case.log)"; exit 1; \
+	fi; \
+	pin=$$(sed -n 's/^CASE undriven //p' $$log.case.log); \
+	if [ -z "$$pin" ] || ! grep -qxF "  $$pin" $$log.case.log; then \
+	    echo "constraint check did not name the undriven scan input ($$log.case.log)"; exit 1; \
+	fi; \
+	echo "constraint check passed on $*'s placement and failed on $$pin left undriven, as it must"
+
+# The partition through global placement, with the floorplan and constraint checks
 ci-flow:
 	$(MAKE) THREADS=$(THREADS) plb_sweep-place
 	$(MAKE) THREADS=$(THREADS) plb_sweep-check
 	$(MAKE) THREADS=$(THREADS) test-check-floorplan
+	$(MAKE) THREADS=$(THREADS) test-check-constraints-plb_sweep
 
 clean-%:
 	rm -rf build/$*
@@ -273,7 +290,7 @@ bumps: build/plb_top/2_2_pdn.odb scripts/bump_sources.tcl
 # the hand-off views, then the project's own checks. Every part runs, and any failure fails it.
 SIGNOFF_OWN = scan-sim-plb_sweep scan-sim-plb_top xcheck-plb_sweep xcheck-plb_top targets flat-timing \
     plb_sweep-check plb_top-check clock-targets \
-    test-scan-sim test-xcheck test-targets test-flat-timing test-handoff test-check-floorplan test-clock-targets
+    test-scan-sim test-xcheck test-targets test-flat-timing test-handoff test-check-floorplan test-check-constraints-plb_top test-clock-targets
 
 signoff:
 	@status=0; \

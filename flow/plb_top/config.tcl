@@ -1,11 +1,7 @@
 set top plb_top
 set corners {SS}                       ;# timing corners of the stages up to placement
 # The two resets are asynchronous inputs, bounded by set_max_delay alone.
-# The partitions' scan inputs and the scan input of each top chain's first
-# flop are reached only from the scan_in ports, whose paths the func and
-# mbist constraints declare false; shift mode times them. Every other SI pin
-# is driven by the flop before it in its chain, so it is never unconstrained.
-set unconstrained_waived {rst_n cfg_rst_n u_sweep*/scan_in* */SI}
+set unconstrained_waived {rst_n cfg_rst_n}
 
 # SYNTHESIS
 set vt_list {LVT RVT SLVT}             ;# the first gives the flops and clock buffers
