@@ -90,20 +90,13 @@ module plb_celltab (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !phase_rows) begin
       for (int p = 0; p < 4; p++) begin
         queue_head[p] <= 3'd0;
         queue_tail[p] <= 3'd0;
         queue_used[p] <= 4'd0;
       end
-      row_ready <= 4'd0;
-    end else if (!phase_rows) begin
-      for (int p = 0; p < 4; p++) begin
-        queue_head[p] <= 3'd0;
-        queue_tail[p] <= 3'd0;
-        queue_used[p] <= 4'd0;
-      end
-      row_ready <= 4'hf;
+      row_ready <= {4{!rst}};
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (row_valid[p]) begin
