@@ -684,6 +684,35 @@ partition's pins. The ports, the cycles and the scan widths are unchanged;
 the locked bench, coverage and mutants pass on the changed RTL, and the
 top adds 63 flops to its chains.
 
+A second exception, for release 1.3, changes function at both levels and
+is laid out by a new run of both levels in place of an ECO. It mends four
+defects:
+
+- A partition raised ``ctl_done`` while its loader still had row requests
+  of the pass to send or answers owed, and the next pass took those
+  answers. ``ctl_done`` now waits for the loader to be idle
+  (``wload_idle``), and ``plb_celltab`` holds its request queues empty
+  outside the sweep.
+- A register write performed just before a clk reset was acknowledged
+  during the reset and lost. The cfg_clk side now sees the clk reset
+  through a third reset synchronizer (Register port and crossing).
+- STATUS's BUSY fell one edge before the pass count, the flags and the
+  pass results changed. All of them now change on the edge that takes the
+  end-of-pass beat.
+- ``pos_ready`` rose in shift mode. The port is now gated with
+  ``test_mode`` as well as ``rst_n``.
+
+No tool computes a functional patch. An ECO would copy the changed
+registers' fan-in cones by hand into the routed databases of both levels:
+the scheduler's done logic in the hardened partition, and the pass
+sequencer, the register port and the cell table's queues at the top, with
+new flops in the scan chains of both. The flow rebuilds both levels from
+the RTL in about three and a half hours, so both are laid out again from
+the mended RTL in one ``make signoff``. The ports, the outlines, the
+floorplans and the scan widths are unchanged. plb_sweep gains one flop,
+and the top loses 32 (the pass-cycle copy) and gains three (a state bit
+and two synchronizer flops).
+
 Floorplan and budgets
 ---------------------
 

@@ -248,8 +248,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 - `make ci` is the test command, which `.ci/run` calls. It runs
   `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
   partition's flow through global placement with the floorplan and scan
-  check (`make ci-flow`), and `signoff run --early` on the placed partition
-  and the synthesized top.
+  check and the placement stage's constraint check on a scan input left
+  undriven (`make ci-flow`), and `signoff run --early` on the placed
+  partition and the synthesized top.
 - `make plb_sweep-gds` and `make plb_top-gds` run a level from synthesis to
   GDS: floorplan, power grid, pins, placement with scan stitching, clock tree,
   global route, detailed route, ECO, final database and stream, one database
@@ -283,8 +284,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   (`xcheck-plb_sweep`, `xcheck-plb_top`), the targets that the command does
   not measure (`targets`), flat timing across both levels (`flat-timing`),
   the hand-off's checks (`test-handoff`), the floorplan checks of both
-  levels (`plb_sweep-check`, `plb_top-check`) and the top's clock targets
-  (`clock-targets`), each with its bad-input test. It takes hours and runs
+  levels (`plb_sweep-check`, `plb_top-check`), the top's clock targets
+  (`clock-targets`), each with its bad-input test, and the placement
+  stage's constraint check on the top's stitched netlist, which must pass
+  there and fail with one scan input left undriven
+  (`test-check-constraints-plb_top`). It takes hours and runs
   outside CI. `scripts/clock_latency.tcl` reports the top's clock latency
   by group and each partition tap's error, one corner a session, on the
   final database's extraction or on the tree's and the global route's
