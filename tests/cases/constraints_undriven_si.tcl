@@ -12,7 +12,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-        set broken "[$inst getName]/SI"
+        # The timer names the pin without the database's escapes.
+        set broken [string map {\\ {}} "[$inst getName]/SI"]
         $pin disconnect
         break
     }
