@@ -598,9 +598,9 @@ Minimum lengths. ``rst_n`` must be low for at least 4 clk cycles: the
 synchronized reset asserts at once, and every synchronous reset, the
 partition reset stage and the crossing synchronizers need two clk edges in
 reset. ``rst_at_cfg`` asserts at once and holds for two cfg_clk edges after
-the release, so it needs no length of its own. ``cfg_rst_n`` must be low for at least 3 cfg_clk cycles (15 ns), for
-the cfg_clk registers and the acknowledge synchronizer. Both clocks run
-during a reset.
+the release, so it needs no length of its own. ``cfg_rst_n`` must be low
+for at least 3 cfg_clk cycles (15 ns), for the cfg_clk registers and the
+acknowledge synchronizer. Both clocks run during a reset.
 
 Mode changes. ``test_mode``, ``mbist_en`` and ``scan_en`` may change only while
 both resets are asserted. After the last change, ``scan_en`` must be low and
