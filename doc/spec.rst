@@ -717,8 +717,10 @@ Floorplan and budgets
 ---------------------
 
 The sizes below come from the synthesis at RTL freeze (commit 13516e1,
-with scan flops in) and are set by the flow's scripts from the netlist, not
-typed in. The outline of each level is fixed here.
+with scan flops in). The partition's flow keeps the core that this netlist
+gave (frozen_core in its settings), and the top's outline follows from the
+partition's size and the macros', so the outline of each level is fixed
+here.
 
 plb_sweep. Its cells take 3,594 um2 and its three macros 3 x 702 = 2,107 um2.
 At 56% starting utilization the core is (3,594 + 2,107) / 0.56 = 10,182 um2,

@@ -17,6 +17,9 @@ set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
 # FLOORPLAN
 set utilization 0.56
 set aspect_ratio 1.4                   ;# height over width
+# The core that the netlist at RTL freeze (13516e1) gave at that utilization
+# and aspect ratio. Later netlists keep it, since the outline is frozen.
+set frozen_core {85.32 119.34}         ;# width and height, um
 set core_margin 1.08
 set port_band 10.0                     ;# boundary registers and loader, along the spine edge
 set macro_halo 2.0

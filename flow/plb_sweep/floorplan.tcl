@@ -1,17 +1,16 @@
 # OUTLINE
-# The core is sized from the netlist at the starting utilization, portrait.
+# The frozen core, portrait
 set site_width 0.054
 set row_height 0.27
+lassign $frozen_core core_width core_height
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] [expr {4 * $site_width}]]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-puts [format "cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
