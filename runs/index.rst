@@ -461,6 +461,40 @@ router's markers.
      - 0
      - 0
      - plb_sweep 3,821, plb_top 6,291 (1,529 hold buffers)
+   * - top-14a
+     - plb_top
+     - release 1.2's RTL (fdbe760) with 325f6a0's waiver, 6 threads
+     - global placement; the stages' constraint check and
+       test-check-constraints-plb_top (runs/top-14.rst)
+     - -223.8 (placement estimate, ideal clocks)
+     - -1,725.6
+     - +12.0 (SS)
+     - not run
+     - not run
+     - 60,163 with the partitions (74%)
+   * - top-14b
+     - both
+     - 7bd0856, fresh clone, empty build, 14 threads
+     - make signoff, stopped in the top's placement: plb_sweep 28 passed,
+       goals failed (die area 10,702 um2, the outline sized from the
+       netlist)
+     - plb_sweep +12.9
+     - 0
+     - plb_sweep +4.0
+     - 0
+     - 0
+     - plb_sweep 3,849
+   * - top-14r
+     - both
+     - 13b2940, fresh clone, empty build, 14 threads
+     - make signoff, partition SIGNOFF PASS (29 checks); the top's stages
+       still running when recorded (runs/top-14.rst)
+     - plb_sweep +5.9
+     - 0
+     - plb_sweep +4.1
+     - 0
+     - 0
+     - plb_sweep 3,846
 
 Records:
 
@@ -502,6 +536,9 @@ Records:
 - ``top-11.rst``: the trials toward release 1.1 on the top's clock gates,
   scan order, hold margin, partition taps and ECO target.
 - ``release-1.1.rst``: release 1.1's ``make signoff`` and ``--record`` runs.
+- ``top-14.rst``: four mends of function and their tests, the constraint
+  check of the top's stages, the frozen partition outline, and runs
+  top-14a, top-14b and top-14r.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

@@ -1,0 +1,225 @@
+Top-14: four mends of function, laid out at both levels
+=======================================================
+
+Release 1.3 mends four defects of the RTL and two of the constraints and
+flow. The RTL mends change function at both levels, so both levels are
+laid out again from the mended RTL in one ``make signoff`` (the
+specification, RTL freeze, gives the reason for a new run in place of an
+ECO). No ECO script or patch of an earlier layout exists in the tree, so
+none is left to keep.
+
+Defects and tests
+-----------------
+
+Each test is in the project's bench, inside an existing run, since the bench
+holds twelve runs. Each was seen to fail on the RTL of release 1.2 (fdbe760)
+and to pass on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause and mend
+     - test (run) and its failure on release 1.2
+   * - a partition raised ``ctl_done`` with row requests of the pass still
+       to send or owed, and the next pass took their answers
+     - plb_sched's done ignored plb_wload's walk of the home rows and its
+       requests in flight, and plb_celltab kept its queues across passes.
+       Done now also waits for the loader's ``wload_idle`` (walk ended, no
+       row group busy or planned, no load, held fetch, request or word
+       owed), and plb_celltab holds its queues empty outside the sweep
+     - a 480-particle pass laid out so that partition 0's one set streams
+       while its loader still walks empty home rows, then a uniform pass
+       offered right behind it, list_ready high, both compared with the
+       reference pair for pair (random): ``pair (78, 78) is not a pair of
+       the pass``, ``868 pairs listed, expected 870``
+   * - a write performed just before rst_n fell was acknowledged while
+       rst_n was low, or after a short reset, and lost
+     - the cfg_clk state machine could not see the clk reset. A third
+       ``plb_reset_sync`` gives it ``rst_at_cfg``: the request state
+       ignores the acknowledge while it is high, and an acknowledge in its
+       first cycle is hidden at the port and asked for again
+     - twelve writes of PASS_BEATS and SCRATCH with rst_n falling 10 to 32
+       clk cycles after cfg_req and held 4 to 16 cycles (reset_clk), and no
+       cfg_ack rise while rst_n is low in every run: ``cfg_ack rose while
+       rst_n was low``, ``register 0004 read 000003ff ... expected
+       0000037a``
+   * - a STATUS read that met the end of a pass returned BUSY low with the
+       old pass count and flags
+     - BUSY fell on the edge that took the end-of-pass beat and the fields
+       loaded on the registered ``pass_end`` one edge later. ``pass_end``
+       is now that edge's condition, and the second pass-cycle register is
+       gone
+     - four passes of 258 particles, alternately uniform and in one row,
+       with the end-of-pass beat held and a STATUS read raised across its
+       release (regs): ``STATUS read 00000590 mixes values from before and
+       after the end of a pass``
+   * - pos_ready rose in shift mode
+     - the port was gated with rst_n only. It is now also gated with the
+       inverse of test_mode, at the port, since the ready flop shifts scan
+       data
+     - shift mode entered under both resets and released with scan_en high
+       (mode): ``pos_ready high 129 clk edges after the release in shift
+       mode``
+
+The bench's existing check that cfg_ack changes only at cfg_clk edges now
+also allows a fall at the instant rst_n falls, which the mended port does
+when the acknowledge rose on the edge before. The list-port checks and the
+per-edge cfg_ack checks stand down while test_mode is high, where scan
+shifting leaves those outputs undefined; before the shift-mode test no run
+had test_mode high after a release.
+
+The shift-mode constraints' comment on cfg_rst_n now says that test mode
+drives the cfg_clk-domain resets past their synchronizer. The top's stages
+no longer waive unconstrained SI pins or partition scan inputs: they time
+the scan_in ports (flow_timed_scan_inputs), and after stitching every SI
+pin is driven, so the waiver is the two resets alone.
+``test-check-constraints-LEVEL`` runs the placement stage's check on the
+stitched netlist and again with one chained SI pin disconnected.
+
+Trial top-14a
+-------------
+
+The top's flow through placement with the new waiver, on release 1.2's RTL,
+6 threads (commit 325f6a0's flow settings). The placement stage's check
+read::
+
+    Warning: There are 2 input ports missing set_input_delay. (0 not waived)
+
+and ``make test-check-constraints-plb_top`` (with 7bd0856's case) printed::
+
+    constraint check passed on plb_top's placement and failed on lst_data[0]_reg/SI left undriven, as it must
+
+Its first try named the pin with the database's escapes
+(``lst_data\[0\]_reg/SI``), which the timer does not print, and failed; the
+case now strips them. On the partition's placement the case disconnects
+``_44358_/SI`` and the check fails on it.
+
+Function checks
+---------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on each level,
+own ``--out``, on commit 55ad06f's RTL and bench (the RTL of release 1.3),
+beside the partition's layout trial (load average about 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage
+     - mutants, all and control
+     - survivors
+   * - plb_top
+     - 16 of 16; the runs took 44 s in all (note: over 40 s makes gatesim
+       and mutants slow)
+     - pass, nothing uncovered
+     - 28 of 30, 18 of 20
+     - 6, 15, 103, 108
+   * - plb_sweep
+     - 16 of 16; 39.1 s of RTL simulation
+     - 100% lines and branches
+     - 29 of 30, 17 of 20
+     - 1, 101, 103, 105
+
+The survivors are release 1.2's, at lines moved by one where the mends
+added a line (runs/mutants-bench.rst gives why no port shows each). None
+of the drawn mutants lies in the new logic. An earlier run of the same
+bench on a less loaded machine took 37.75 s in all, so the 40 s allowance
+has little to spare; the mbist_stuck run alone took 28.6 to 34.5 s.
+
+Run top-14b
+-----------
+
+``make THREADS=14 signoff`` of commit 7bd0856 in a fresh clone with an empty
+build folder. The partition's sign-off failed on its outline, and the run
+was stopped in the top's placement, since the top's outline follows the
+partition's::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2/max: 10702 (at most 10630)
+    SIGNOFF FAIL plb_sweep (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's floorplan sized its core from the netlist at 56% starting
+utilization. The mended RTL synthesized 3,621.0 um2 of cells against the
+frozen netlist's 3,594.4 um2, so the core grew to 85.54 x 119.88 um. The
+flow now keeps the frozen core, 85.32 x 119.34 um (commit 13b2940), which
+gives the mended netlist 56.3% starting utilization; the same script on
+release 1.2's netlist gives 56.0%, as at RTL freeze.
+
+Every other check of the partition passed on that outline, crossings,
+equivalence, gatesim and mutants included. Its figures, on a core 0.7%
+larger than the frozen one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-13r (release 1.2)
+     - top-14b
+   * - setup, hold (sign-off, all modes)
+     - +8.4 ps, +2.5 ps
+     - +12.9 ps, +4.0 ps
+   * - cell area
+     - 3,820.7 um2
+     - 3,848.7 um2
+   * - power on the workload at TT
+     - 28.82 mW
+     - 28.88 mW
+   * - synthesized cells
+     - 25,062
+     - 25,430
+   * - ECO rounds (setup, hold at the round's reading)
+     - not listed here
+     - +11.5, +4.6; +19.9, +4.0; +12.9, +4.0 ps
+
+Run top-14r
+-----------
+
+``make THREADS=14 signoff`` of commit 13b2940 in a fresh clone with an
+empty build folder, started at the commit and not moved. When this record
+was written the partition had signed off and the top was in its placement
+stage; the top's remaining stages, its sign-off, the hand-off and the
+project's own checks had not run.
+
+The partition on the frozen outline::
+
+    cell area 3621.0 um2, macro area 2106.7 um2, core 85.32 x 119.34 um, starting utilization 56.3%
+    global route overflow markers: 0 at first, 0 after repair
+    detailed route violations: 0
+    ECO round 1: setup slack 6.17 ps (target 5.0), hold slack 2.61 ps, 36 slew and load violations
+    ECO round 2: setup slack 1.40 ps (target 5.0), hold slack 2.12 ps, 2 slew and load violations
+    ECO round 3: setup slack 9.06 ps (target 5.0), hold slack 3.72 ps, 1 slew and load violations
+    SIGNOFF PASS plb_sweep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-13r (release 1.2)
+     - top-14r
+   * - plb_sweep sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks, record included (every main figure within
+       2% of release 1.2's)
+   * - setup, hold (sign-off, all modes)
+     - +8.4 ps, +2.5 ps
+     - +5.9 ps (u_sched.state[3] to u_sched.range_start[7]), +4.1 ps
+   * - die, core
+     - 10,629 um2, 10,182 um2
+     - 10,629 um2, 10,182 um2
+   * - cell area
+     - 3,820.7 um2
+     - 3,845.9 um2
+   * - synthesized cells
+     - 25,062
+     - 25,430
+   * - power on the workload at TT
+     - 28.82 mW
+     - 28.88 mW
+   * - static drop, VDD and VSS
+     - 0.384%, 0.179%
+     - 0.320%, 0.179%
+   * - mutants, survivors
+     - 29 of 30, 17 of 20; 1, 101, 103, 105
+     - 29 of 30, 17 of 20; 1, 101, 103, 105

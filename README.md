@@ -11,6 +11,18 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
 ![plb_top after detailed routing (run top-13r): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top13r.png)
 
+The main branch mends four defects of release 1.2's RTL, each with a test
+in the bench (section "Mended RTL" below, and runs/top-14.rst). The mends
+change function at both levels, so both levels are laid out again, by run
+top-14r, `make THREADS=14 signoff` of commit 13b2940 from a fresh clone
+with an empty build folder. In it the partition read SIGNOFF PASS (29
+checks, setup +5.9 ps, hold +4.1 ps, on the frozen outline), and the top
+was in its placement stage when these notes were written, with its
+sign-off, the hand-off and the project's own checks still to run. The
+mended design is therefore not signed off yet.
+Release 1.2, below, is the signed-off design, and the level figures in
+the targets table are its own.
+
 Release 1.2 is commit 61ef0fe, which records run top-13r's figures in
 runs/signoff.csv (runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
 from a fresh clone with an empty build folder. It ran in two parts
@@ -45,13 +57,14 @@ Release 1.1 is commit fe010e9 (runs/release-1.1.rst), and release 1.0 is
 commit 52e0a3b (runs/release-1.0.rst). Top-10 (commit 8376444,
 runs/top-10.rst) is release 1.1's baseline. The earlier records are
 runs/top-closure.rst and runs/top-8.rst to runs/top-13.rst. The RTL is
-frozen (commit 13516e1), with one recorded exception for the partition
-copies of the pass settings (doc/spec.rst, RTL freeze).
+frozen (commit 13516e1), with two recorded exceptions: the partition
+copies of the pass settings (release 1.1) and the four mends above
+(doc/spec.rst, RTL freeze).
 
 ## Targets and results
 
-Bench figures come from `signoff run --only bench` on the frozen RTL. The
-level figures come from run top-13r (runs/top-13.rst): each level's full
+Bench figures come from `signoff run --only bench` on the mended RTL, and
+equal release 1.2's. The level figures come from run top-13r (runs/top-13.rst): each level's full
 `signoff run` in its `make signoff` and the project's own checks on the
 same databases. runs/signoff.csv holds the figures that `signoff run
 --record` wrote on top-13r's databases.
@@ -93,6 +106,56 @@ same databases. runs/signoff.csv holds the figures that `signoff run
 | flat timing, both levels, all modes | 0 ps; release 1.1: +5 ps setup | setup +8.4 ps func and mbist, +1,160.2 ps shift (SS); hold +1.3 ps in each mode (FF) (release-1.1: +8.4 and +0.5 ps; top-12r: -10.4 ps setup) | top-13r, `make flat-timing` | met |
 | static drop, partition plus top | 3% a rail | VDD 0.384% + 1.47% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-13r, `make targets` | met |
 | partition-facing registers within 40 um | all | 1,372 of 1,372 (top-10: 84 at 90 to 93 um) | top-13r, `make plb_top-check` on the placement database | met |
+
+## Mended RTL
+
+Four defects of release 1.2, each mended where it arose, with a test in
+an existing bench run that fails on release 1.2 and passes on the mended
+RTL (runs/top-14.rst):
+
+- A partition raised `ctl_done` while its loader still had row requests
+  of the pass to send or answers owed, and the next pass took those
+  answers as its own and listed wrong pairs. `ctl_done` now also waits
+  for the loader to be idle, and plb_celltab holds its request queues
+  empty outside the sweep (test=random).
+- A register write performed just before rst_n fell was acknowledged
+  while rst_n was low, or after a short reset, and lost. The register
+  port's cfg_clk side now sees the clk reset through its own reset
+  synchronizer (test=reset_clk, and no cfg_ack rise during rst_n in every
+  run).
+- A STATUS read that met the end of a pass could return BUSY low with the
+  old pass count and flags. BUSY and every end-of-pass field now change
+  on the edge that takes the end-of-pass beat (test=regs).
+- `pos_ready` rose in shift mode. The port is now gated with `test_mode`
+  too (test=mode).
+
+The flow changes with them. The top's stages no longer waive unconstrained
+SI pins, and `test-check-constraints-LEVEL` shows their check failing on
+a stitched netlist with one SI pin undriven. The partition's floorplan
+keeps the frozen core, where it had sized the core from the netlist (run
+top-14b's die grew to 10,702 um2 on the mended RTL). The specification
+records the mends as the second exception to the RTL freeze, laid out
+by a new run in place of an ECO (doc/spec.rst, RTL freeze).
+
+Open on the mended RTL:
+
+- Run top-14r has not finished, so the top's layout, its sign-off, flat
+  timing and the project's own checks have not been read on the mended
+  RTL.
+- The partition-side cases of the first defect, where the top lowers a
+  ready as `ctl_done` rises or answers rows 20 to 40 cycles late, are not
+  simulated. The bench drives plb_top only and must not reach inside it,
+  and the top's cell table never does either. The mend covers them by
+  its condition (no row group busy or planned, nothing owed).
+- The bench's twelve runs take 37.75 to 44 s together, depending on the
+  machine's load, against sign-off's allowance of 40 s; the mbist_stuck
+  run takes most of it.
+- The STATUS test hits the edge that takes the end-of-pass beat in a
+  window of one edge. A change of the earlier steps of the regs run can
+  move it, so its offsets may need tuning again.
+- `pass_end` is now the end-of-pass beat's condition, so `list_ready`
+  reaches the load enables of the 108 result flops in plb_regs in the
+  same cycle. That path's slack is read in top-14r.
 
 ## Release 1.2
 
@@ -321,8 +384,9 @@ committed.
 ## Open items
 
 `signoff/pending` lists the specification's own targets that are still
-missed, with their causes; on top-13r none is, and the file is empty.
-Release 1.2's open items are in its section above: thin hold margins at
+missed, with their causes; on top-13r none is, and the file is empty. The
+mended RTL's open items are in its section above, the first of them its
+layout run. Release 1.2's open items are in its section above: thin hold margins at
 the top and flat (+1.33 and +1.3 ps), the gated registers' clock slew
 (48.54 ps), the timing view's clock pin without a slew, and the run in two
 parts. Release 1.1's register mean latency and the ECO's reading of the
