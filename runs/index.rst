@@ -487,11 +487,11 @@ router's markers.
    * - top-14r
      - both
      - 13b2940, fresh clone, empty build, 14 threads
-     - make signoff, partition SIGNOFF PASS (29 checks); the top's stages
-       still running when recorded (runs/top-14.rst)
-     - plb_sweep +5.9
+     - make signoff, partition SIGNOFF PASS (29 checks); the top in its ECO
+       stage when recorded (runs/top-14.rst)
+     - plb_sweep +5.9; plb_top +10.36 at global route
      - 0
-     - plb_sweep +4.1
+     - plb_sweep +4.1; plb_top +2.02 at global route
      - 0
      - 0
      - plb_sweep 3,846

@@ -178,9 +178,17 @@ Run top-14r
 
 ``make THREADS=14 signoff`` of commit 13b2940 in a fresh clone with an
 empty build folder, started at the commit and not moved. When this record
-was written the partition had signed off and the top was in its placement
-stage; the top's remaining stages, its sign-off, the hand-off and the
-project's own checks had not run.
+was written the partition had signed off and the top was in its ECO stage;
+the top's ECO, final database, sign-off, the hand-off and the project's
+own checks had not run.
+
+The top's stages so far (estimates before the ECO's extraction)::
+
+    Warning: There are 2 input ports missing set_input_delay. (0 not waived)    (placement's constraint check)
+    worst slack max -50.97                                                      (placement, ideal clocks)
+    worst slack max 10.36, worst slack min 2.02                                 (global route)
+    global route overflow markers: 0 at first, 0 after repair
+    detailed route violations: 0
 
 The partition on the frozen outline::
 

@@ -16,9 +16,12 @@ in the bench (section "Mended RTL" below, and runs/top-14.rst). The mends
 change function at both levels, so both levels are laid out again, by run
 top-14r, `make THREADS=14 signoff` of commit 13b2940 from a fresh clone
 with an empty build folder. In it the partition read SIGNOFF PASS (29
-checks, setup +5.9 ps, hold +4.1 ps, on the frozen outline), and the top
-was in its placement stage when these notes were written, with its
-sign-off, the hand-off and the project's own checks still to run. The
+checks, setup +5.9 ps, hold +4.1 ps, on the frozen outline). The top had
+passed its placement's constraint check, global route without overflow
+(setup +10.36 ps and hold +2.02 ps on the estimate) and detailed route
+without a violation, and was in its ECO stage when these notes were
+written, with its sign-off, the hand-off and the project's own checks
+still to run. The
 mended design is therefore not signed off yet.
 Release 1.2, below, is the signed-off design, and the level figures in
 the targets table are its own.
@@ -139,9 +142,9 @@ by a new run in place of an ECO (doc/spec.rst, RTL freeze).
 
 Open on the mended RTL:
 
-- Run top-14r has not finished, so the top's layout, its sign-off, flat
-  timing and the project's own checks have not been read on the mended
-  RTL.
+- Run top-14r has not finished, so the top's final layout, its sign-off,
+  flat timing and the project's own checks have not been read on the
+  mended RTL.
 - The partition-side cases of the first defect, where the top lowers a
   ready as `ctl_done` rises or answers rows 20 to 40 cycles late, are not
   simulated. The bench drives plb_top only and must not reach inside it,
