@@ -146,10 +146,11 @@ Open on the mended RTL:
   flat timing and the project's own checks have not been read on the
   mended RTL.
 - The partition-side cases of the first defect, where the top lowers a
-  ready as `ctl_done` rises or answers rows 20 to 40 cycles late, are not
-  simulated. The bench drives plb_top only and must not reach inside it,
-  and the top's cell table never does either. The mend covers them by
-  its condition (no row group busy or planned, nothing owed).
+  ready as `ctl_done` rises or answers rows 20 to 40 cycles late, are
+  simulated by the partition bench (`make test-sweep-done`, plb_sweep
+  alone against a model of the top's side), which fails on release 1.2's
+  partition and passes on the mended one. It is not one of sign-off's
+  bench runs, so sign-off's coverage and mutants do not count it.
 - The bench's twelve runs take 37.75 to 44 s together, depending on the
   machine's load, against sign-off's allowance of 40 s; the mbist_stuck
   run takes most of it.
@@ -372,12 +373,12 @@ committed.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, its package, the SRAM models with stuck-bit injection, and the gate-level benches of the own checks |
+| tb/ | top-level testbench, its package, the partition bench, the SRAM models with stuck-bit injection, and the gate-level benches of the own checks |
 | model/ | bit-exact reference model |
 | tests/cases/ | bench cases written by the model, and the bad inputs of the own checks |
 | constraints/ | one SDC per level and mode |
 | flow/ | the Tcl flow, common part and one folder per level |
-| mk/ | make rules of the own gate-level and target checks |
+| mk/ | make rules of the own gate-level and target checks and of the partition bench |
 | scripts/ | the floorplan and scan check, BIST and scan map, bump grid, own gate-level, target and flat-timing checks |
 | signoff/ | sign-off configurations and the specification's limits |
 | designs/ | the design description of each level |
