@@ -20,3 +20,22 @@ test-sweep-done:
 	@$(SWEEP_TB_OUT)/obj/Vplb_sweep_tb +seed=$(SWEEP_TB_SEED) > $(SWEEP_TB_OUT)/run.log 2>&1; \
 	    status=$$?; cat $(SWEEP_TB_OUT)/run.log; \
 	    test $$status -eq 0 && grep -qx 'BENCH PASS' $(SWEEP_TB_OUT)/run.log
+
+# The bench on the partition with done no longer waiting for the loader,
+# which must fail on an answer owed at the rise of ctl_done
+SWEEP_TB_CASE = build/sweep_tb/case/rtl
+
+.PHONY: test-sweep-done-case
+
+test-sweep-done-case:
+	@rm -rf $(SWEEP_TB_CASE) && mkdir -p $(SWEEP_TB_CASE)
+	@cp rtl/*.sv $(SWEEP_TB_CASE)/
+	@patch -s -d $(SWEEP_TB_CASE)/.. -p1 < tests/cases/sweep_done_early.patch
+	@if $(MAKE) --no-print-directory test-sweep-done SWEEP_TB_RTL=$(SWEEP_TB_CASE) > $(SWEEP_TB_CASE)/../bench.log 2>&1; then \
+	    echo "partition bench passed with done not waiting for the loader ($(SWEEP_TB_CASE)/../bench.log)"; exit 1; \
+	fi
+	@if ! grep -q 'ctl_done rose with .* owed' $(SWEEP_TB_CASE)/../bench.log; then \
+	    echo "partition bench failed without naming an answer owed ($(SWEEP_TB_CASE)/../bench.log)"; exit 1; \
+	fi
+	@grep -m1 'ctl_done rose with' $(SWEEP_TB_CASE)/../bench.log
+	@echo "partition bench failed with done not waiting for the loader, as it must"

@@ -314,6 +314,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 - `make ci` is the test command, which `.ci/run` calls. It runs
   `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+  partition bench (`make test-sweep-done`) and its run on a partition whose
+  done does not wait for the loader, which must fail
+  (`make test-sweep-done-case`), the
   partition's flow through global placement with the floorplan and scan
   check and the placement stage's constraint check on a scan input left
   undriven (`make ci-flow`), and `signoff run --early` on the placed
