@@ -77,6 +77,43 @@ pin is driven, so the waiver is the two resets alone.
 ``test-check-constraints-LEVEL`` runs the placement stage's check on the
 stitched netlist and again with one chained SI pin disconnected.
 
+Partition bench
+---------------
+
+The bench drives plb_top only and never reaches inside it, so the
+partition-side cases of the first defect (a ready lowered as ``ctl_done``
+rises, row answers 20 to 40 cycles late) need a bench of their own.
+tb/plb_sweep_tb.sv plays the top's side of one plb_sweep: the sorted store
+and row boundaries of each pass, answers in request order with set
+latencies, readies from registers lowered at random and at the rise of
+``ctl_done``, and a top that pulses ``ctl_start`` one edge after it sees
+that rise, with the next pass's data in place from then on. It checks
+that nothing is owed and nothing is sent while ``ctl_done`` is high, and
+that each pass lists exactly the reference pairs of the partition's home
+rows. It runs 72 passes, 18 for each ``ctl_id``.
+
+``make test-sweep-done`` of commit bdb8b7a passes on the mended RTL (72 passes, 1.2 s of
+simulation, 13 s with the build). On release 1.2's RTL (fdbe760) it fails
+in the first pass::
+
+    3879.844 ns ERROR partition 0 pass 0 (late load, rows 20 to 40): ctl_done rose with 5 row answers owed
+    144506.719 ns ERROR partition 0 pass 1 (behind it): no ctl_done 150000 edges after ctl_start
+
+``make test-sweep-done-case`` takes the ``wload_idle`` term out of
+plb_sched's done condition (tests/cases/sweep_done_early.patch) and must
+fail with an answer owed; it does, with the same first line. Both run in
+``make ci``.
+
+The bench's first version passed on fdbe760: with words returned without
+gaps, the set planner finished after the loader and hid the defect. Gaps
+in the long load's words, as bank sharing gives them, let the planner get
+ahead. The bench also sees only one term of ``wload_idle`` on its own.
+With ``row_state == R_IDLE`` removed it fails as fdbe760 does, but with
+any one of the other five terms removed (no row group busy or planned, no
+request, word or held word owed) it still passes. On these stimuli the
+scheduler's own conditions cover them; no case was found that needs
+them, and none was proved not to exist.
+
 Trial top-14a
 -------------
 

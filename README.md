@@ -150,7 +150,10 @@ Open on the mended RTL:
   simulated by the partition bench (`make test-sweep-done`, plb_sweep
   alone against a model of the top's side), which fails on release 1.2's
   partition and passes on the mended one. It is not one of sign-off's
-  bench runs, so sign-off's coverage and mutants do not count it.
+  bench runs, so sign-off's coverage and mutants do not count it. It
+  fails without the loader's `row_state == R_IDLE` term, but not without
+  any one of the other five terms of `wload_idle` (runs/top-14.rst,
+  Partition bench).
 - The bench's twelve runs take 37.75 to 44 s together, depending on the
   machine's load, against sign-off's allowance of 40 s; the mbist_stuck
   run takes most of it.
