@@ -12,17 +12,19 @@ Every figure that depends on the layout is in the generated tables
 databases, views and sign-off runs made it. ``make integration-figures
 INTEGRATION_RUN=NAME`` writes them from a build with
 scripts/integration_figures.tcl, and doc/integration_figures.rst is that
-file as written, not edited by hand. The tables name run top-13r,
-release 1.2's ``make signoff`` (runs/top-13.rst), and are the released
-layout's.
+file as written, not edited by hand. The tables name run top-14r2, the
+``make signoff`` of the mended RTL (runs/top-14.rst). Release 1.2's tables,
+from run top-13r, are in its commit.
 
 What is signed off: the partition read SIGNOFF PASS in that run. The top
-passed every check but record, whose figures had moved from release-1.1's
+passed every check but record, whose figures had moved from release 1.2's
 as the design changed (the table "Sign-off and own checks" gives the
 run's verdicts); ``signoff run --record`` on the same databases read
 SIGNOFF PASS at both levels and recorded the figures in
-runs/signoff.csv. Every own check passed, flat timing of the top with its
-partitions and the top's clock targets among them.
+runs/signoff.csv. Every own check passed but the top's clock targets,
+which miss the register clock latency's mean (438.7 ps at SS against
+420 ps) and spread (73.7 ps against 66 ps), so this layout is not signed
+off. Flat timing of the top with its partitions passes.
 
 Hand-off files
 --------------
@@ -311,8 +313,10 @@ Open items
   are written at no slew and without the derates and read about 10 to 25
   ps less. The chip's tree balances to the table "Insertion delay from the
   block's pins", which is measured at the block's own clk pin.
-- Hold at FF is met with little margin: +1.33 ps at the top and +1.3 ps
+- Hold at FF is met with little margin: +0.99 ps at the top and +1.0 ps
   in flat timing of the top with its partitions (table "Sign-off and own
   checks").
+- The top's register clock latency misses the specification's mean and
+  spread (above), and the layout is not signed off.
 - The fakeram macros make every SRAM figure an estimate (Estimates,
   above).

@@ -487,14 +487,27 @@ router's markers.
    * - top-14r
      - both
      - 13b2940, fresh clone, empty build, 14 threads
-     - make signoff, partition SIGNOFF PASS (29 checks); the top in its ECO
-       stage when recorded (runs/top-14.rst)
+     - make signoff, partition SIGNOFF PASS (29 checks); ended by the
+       session in the top's ECO stage (runs/top-14.rst)
      - plb_sweep +5.9; plb_top +10.36 at global route
      - 0
      - plb_sweep +4.1; plb_top +2.02 at global route
      - 0
      - 0
      - plb_sweep 3,846
+   * - top-14r2
+     - both
+     - 9624972, fresh clone, empty build, 14 threads, uninterrupted
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top 29 passed, record
+       failed; SIGNOFF PASS at both levels with ``--record``; every own
+       check passes but clock-targets (register mean 438.7 ps, spread
+       73.7 ps)
+     - plb_sweep +5.9, plb_top +24.94, flat +5.9
+     - 0
+     - +4.1, +0.99, flat +1.0
+     - 0
+     - 0
+     - plb_sweep 3,846, plb_top 6,267 (1,457 hold buffers)
 
 Records:
 
@@ -536,9 +549,9 @@ Records:
 - ``top-11.rst``: the trials toward release 1.1 on the top's clock gates,
   scan order, hold margin, partition taps and ECO target.
 - ``release-1.1.rst``: release 1.1's ``make signoff`` and ``--record`` runs.
-- ``top-14.rst``: four mends of function and their tests, the constraint
-  check of the top's stages, the frozen partition outline, and runs
-  top-14a, top-14b and top-14r.
+- ``top-14.rst``: four mends of function and their tests, the partition
+  bench, the constraint check of the top's stages, the frozen partition
+  outline, and runs top-14a, top-14b, top-14r and top-14r2.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

@@ -214,10 +214,11 @@ Run top-14r
 -----------
 
 ``make THREADS=14 signoff`` of commit 13b2940 in a fresh clone with an
-empty build folder, started at the commit and not moved. When this record
-was written the partition had signed off and the top was in its ECO stage;
-the top's ECO, final database, sign-off, the hand-off and the project's
-own checks had not run.
+empty build folder, started at the commit and not moved. The partition
+signed off, and the run ended in the top's ECO stage, when the machine's
+session ended. Its ECO, final database and top sign-off were then run on
+from that folder at 4 threads, as a trial only; its sign-off was stopped
+half way once run top-14r2 had read. The release run is top-14r2.
 
 The top's stages so far (estimates before the ECO's extraction)::
 
@@ -268,3 +269,130 @@ The partition on the frozen outline::
    * - mutants, survivors
      - 29 of 30, 17 of 20; 1, 101, 103, 105
      - 29 of 30, 17 of 20; 1, 101, 103, 105
+
+Run top-14r2
+------------
+
+``make THREADS=14 signoff`` of commit 9624972 in a fresh clone with an empty
+build folder, uninterrupted, 3 h 21 min. 9624972 differs from 13b2940 only
+in records, and every stage read the same inputs as top-14r's, so its
+partition and the top up to detailed route repeat top-14r's figures
+exactly. The partition bench (commits d4976a6 and bdb8b7a) came later and
+is not read by ``make signoff``.
+
+Verdicts::
+
+    SIGNOFF PASS plb_sweep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  record       19 of 20 items passed, 0 s
+            fail excepted_endpoints: 752, recorded as 736 (within 0.02)
+    SIGNOFF FAIL plb_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top failed only record, on the endpoints under its exceptions. The
+mended register port adds ``u_rst_at_cfg_sync``, whose two flops are
+reached from rst_n under the rst_n exceptions (a count of the endpoints
+from rst_n on the placed netlist reads 7, against 5 on release 1.2's RTL
+in trial top-14a); how sign-off's count of 16 more is split over modes and
+exceptions was not read. ``signoff run --record`` on the same databases,
+each level with its own ``--out``, read ``SIGNOFF PASS plb_top: 29
+passed`` and ``SIGNOFF PASS plb_sweep: 29 passed`` and wrote
+runs/signoff.csv.
+
+The own checks passed except ``make clock-targets``::
+
+    FLAT func SS setup WNS 5.9 ps TNS 0.0 ps PASS
+    FLAT func FF hold WNS 1.0 ps TNS 0.0 ps PASS
+    FLAT shift SS setup WNS 1144.1 ps TNS 0.0 ps PASS
+    FLAT shift FF hold WNS 1.4 ps TNS 0.0 ps PASS
+    plb_top register latency spread      66.0 ps at SS    73.7 ps (400.6 to 474.3 ps, mean 438.7 ps)   FAIL
+    plb_top register mean latency        420.0 ps at SS   mean 438.7 ps                                FAIL
+    plb_top SRAM clock pins              register range   412.1 to 452.5 ps                            PASS
+    plb_top tap u_sweep0                 10.0 ps at SS    -4.1 ps (225.3 ps against 229.5 ps)          PASS
+    plb_top tap u_sweep3                 10.0 ps at SS    +6.5 ps (236.0 ps against 229.5 ps)          PASS
+    plb_top hold buffers                 3000             1457                                         PASS
+
+Scan shift (14 and 84 chains), xcheck, ``make targets``, the hand-off,
+``plb_top-check`` (1,372 of 1,372 partition-facing registers within
+40 um), the floorplan check, ``test-check-constraints-plb_top`` and every
+own check's bad inputs passed. ``list_ready`` reaches the result
+registers' load enables with +47.5 ps at SS (``u_regs.pairs[16]_reg/D``,
+sign-off's func SS table).
+
+The mended design is therefore not signed off: sign-off passes at both
+levels, and ``make clock-targets`` misses the register latency's mean and
+spread. The causes, from the ECO log and the final extraction:
+
+- Mean. Round 1 found the far taps late (u_sweep1 +51.9 ps, u_sweep3
+  +40.9 ps) and put one delay buffer at the register tree's root, aimed at
+  407.3 ps on its estimate (366.9 to 405.8 ps). Round 2's extraction read
+  the registers' mean at 436.7 ps, 29 ps past the aim, and every tap 28 to
+  35 ps early. The branch that sizes the root buffer again when every tap
+  is early never runs: ``tune_partition_taps`` in flow/plb_top/eco.tcl
+  starts its worst lateness at 0.0, so it is never negative. Rounds 2 and
+  3 tuned the taps to the later mean instead. In top-13r the same buffer
+  was aimed at 414.8 ps and the final mean read 419.6 ps.
+- Spread. At the tree stage the gated and free registers' means were
+  380.8 and 380.3 ps. On the final extraction they are 449.8 and 427.0 ps
+  (spreads 55.1 and 55.0 ps each), so the gated registers arrive 23 ps
+  later and set the maximum (474.3 ps, u_store and u_merge FIFO entries).
+  The clock gates' own pins moved from 297.5 to 362.9 ps, against 380.3 to
+  427.0 ps for the free registers, so the gates' tree lost about 19 ps more
+  than the registers' tree between the estimate and the extraction. No
+  ECO round balances the gated branches again.
+
+A trial of the first cause's correction alone (the lateness starting
+below every reading, top-14r2's build copied, from its detailed route) is
+in ``Trial top-14t`` below if it finished before these notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-13r (release 1.2)
+     - top-14r2
+   * - plb_top sign-off
+     - 29 passed, record failed; SIGNOFF PASS with ``--record``
+     - 29 passed, record failed; SIGNOFF PASS with ``--record``
+   * - plb_top setup, hold (sign-off, all modes)
+     - +21.97 ps, +1.33 ps
+     - +24.94 ps (u_sort.u_scatter.read_pending to issue_data[33]),
+       +0.99 ps (cfg_addr[15] to u_regs.addr_q[13] at FF)
+   * - flat timing setup, hold
+     - +8.4 ps, +1.3 ps
+     - +5.9 ps, +1.0 ps
+   * - register mean latency and spread at SS
+     - 419.6 ps, 54.0 ps
+     - 438.7 ps, 73.7 ps (missed)
+   * - partition taps at SS
+     - -5.1 to +7.8 ps
+     - -4.1 to +6.5 ps
+   * - hold buffers at the top
+     - 1,529
+     - 1,457
+   * - clock slew at TT, worst
+     - 48.54 ps
+     - 57.12 ps (u_merge.out_eop_reg/CLK, at most 60)
+   * - port skew at SS
+     - 19.1 ps
+     - 31.0 ps (at most 46.9)
+   * - the top's cells, cell area
+     - 35,678 synthesized, 6,291 um2
+     - 35,467 synthesized, 6,266.7 um2
+   * - power on the workload at TT, block
+     - 211.69 mW
+     - 211.80 mW
+   * - static drop at the top, VDD and VSS
+     - 1.47%, 1.39%
+     - 1.47%, 1.39%
+   * - partition plus top drop, VDD and VSS
+     - 1.86%, 1.57%
+     - 1.79%, 1.57%
+   * - SLVT share, plb_sweep and top
+     - 9.9%, 5.5%
+     - 9.6%, 5.9%
+   * - mutants at the top, survivors
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20; 6, 15, 103, 108
+
+Pictures of the final database: runs/plb_top_final_small_top14r2.png
+(``scripts/clock_image.tcl``, resolution 0.35) and
+runs/plb_top_clock_tree_top14r2.png (resolution 0.2).

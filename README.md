@@ -9,22 +9,21 @@ packed pair lists on a 128-bit list stream. It is built in ASAP7 at
 1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
 partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
-![plb_top after detailed routing (run top-13r): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top13r.png)
+![plb_top after detailed routing (run top-14r2): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top14r2.png)
 
 The main branch mends four defects of release 1.2's RTL, each with a test
-in the bench (section "Mended RTL" below, and runs/top-14.rst). The mends
-change function at both levels, so both levels are laid out again, by run
-top-14r, `make THREADS=14 signoff` of commit 13b2940 from a fresh clone
-with an empty build folder. In it the partition read SIGNOFF PASS (29
-checks, setup +5.9 ps, hold +4.1 ps, on the frozen outline). The top had
-passed its placement's constraint check, global route without overflow
-(setup +10.36 ps and hold +2.02 ps on the estimate) and detailed route
-without a violation, and was in its ECO stage when these notes were
-written, with its sign-off, the hand-off and the project's own checks
-still to run. The
-mended design is therefore not signed off yet.
-Release 1.2, below, is the signed-off design, and the level figures in
-the targets table are its own.
+(section "Mended RTL" below, and runs/top-14.rst). The mends change
+function at both levels, so both levels were laid out again by run
+top-14r2, one uninterrupted `make THREADS=14 signoff` of commit 9624972
+from a fresh clone with an empty build folder. Both levels read SIGNOFF
+PASS: the partition in the run, and the top with `signoff run --record`,
+since in the run it failed only record on its moved figures. Flat timing
+passes (setup +5.9 ps, hold +1.0 ps). Every own check passes except
+`make clock-targets`, which misses the top's register clock latency:
+mean 438.7 ps at SS against 420 ps, and spread 73.7 ps against 66 ps
+(signoff/pending). The mended design is therefore not signed off, and
+release 1.2 below stays the signed-off design. The commits after 9624972
+add the partition bench and records, which `make signoff` does not read.
 
 Release 1.2 is commit 61ef0fe, which records run top-13r's figures in
 runs/signoff.csv (runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
@@ -66,11 +65,11 @@ copies of the pass settings (release 1.1) and the four mends above
 
 ## Targets and results
 
-Bench figures come from `signoff run --only bench` on the mended RTL, and
-equal release 1.2's. The level figures come from run top-13r (runs/top-13.rst): each level's full
-`signoff run` in its `make signoff` and the project's own checks on the
-same databases. runs/signoff.csv holds the figures that `signoff run
---record` wrote on top-13r's databases.
+The figures come from run top-14r2 (runs/top-14.rst), on the mended RTL:
+each level's full `signoff run` in its `make signoff` and the project's
+own checks on the same databases. Release 1.2's figures (run top-13r) are
+given where they differ. runs/signoff.csv holds the figures that `signoff
+run --record` wrote on top-14r2's databases.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -81,34 +80,34 @@ same databases. runs/signoff.csv holds the figures that `signoff run
 | MBIST, March C- over 24 macros | 12,000 cycles at most | 2,573 | bench test=mbist | met |
 | MBIST names a stuck bit in every macro | all 24 | all 24, each by its own MBIST_FAIL bit, and every 16-bit field | test=mbist_stuck on RTL and in each level's gatesim on its final netlist | met |
 | pair tests per cycle | 32 | 32 (LANES = 8) | by construction | met |
-| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-13r, signoff | met |
-| plb_sweep setup and hold, all modes | 0 ps | +8.4 ps at SS, +2.5 ps at FF (top-10: +2.6, +1.8) | top-13r, signoff | met |
-| plb_sweep static drop | 0.5% a rail | VDD 0.384%, VSS 0.179% | top-13r, signoff | met |
-| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | top-13r, signoff goals | met |
-| plb_top sign-off | SIGNOFF PASS | 29 checks passed and record failed in the run (figures moved from release-1.1's); SIGNOFF PASS with `--record` on its databases (record not applicable, as it wrote the figures) | top-13r, signoff | met |
-| plb_top setup and hold, all modes | 0 ps | +21.97 ps at SS, +1.33 ps at FF (release-1.1: +22.6, +0.55; top-10: +0.18, +7.6) | top-13r, signoff | met |
-| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | top-13r, signoff | met |
-| plb_top static drop | 2.5% a rail | VDD 1.47% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | top-13r, signoff | met |
-| plb_top port skew, clock slew | 46.9 ps, 60 ps | 19.1 ps at SS (release-1.1 20.1, top-10 22.8 ps); 48.54 ps at TT (release-1.1 28.9, top-10 39.5 ps) | top-13r, signoff | met |
-| plb_top slew | 0.32 ns | no pin over; worst 0.267 ns at SS | top-13r, signoff | met |
-| plb_top power, workload at TT | reported; release 1.1: not above top-10's | 211.69 mW with its partitions (release-1.1 211.94, top-10 212.66 mW) | top-13r, signoff | met |
-| plb_top register clock latency at SS | mean 420 ps (400 ps until top-12r), spread 66 ps at most | mean 419.6 ps, spread 54.0 ps (388.7 to 442.7 ps; release-1.1 403.5 and 60.3 ps, top-10 429.8 and 112.5 ps) | top-13r, `make clock-targets` | met against 420 ps |
-| plb_top SRAM clock pins at SS | within the register range | 403.9 to 433.4 ps | top-13r, `make clock-targets` | met |
-| plb_top partition tap error at SS | 10 ps at most | -5.1 to +7.8 ps, against the top's mean less the partition's insertion delay at the pin's slew (release-1.1: +1.0 to +6.1 ps against the view's arcs; top-10: 29 to 57 ps early) | top-13r, `make clock-targets` | met |
-| plb_top hold buffers | 3,000 at most | 1,529 (release-1.1 1,531, top-10 5,328) | top-13r, `make clock-targets` | met |
-| plb_top gate-level simulation | pass | 24 of 24 | top-13r, signoff | met |
-| plb_sweep size | 26,000 cells planned | 25,062 synthesized | route-1 | met |
-| plb_top own size | 16,000 planned, 32,000 locked | 35,678 synthesized (the merger's input FIFOs and the partition copies, see doc/spec.rst) | top-13r synthesis | within the locked 1.5 x 32,000 |
-| line and branch coverage | 90% each | top 99.9% and 99.9%, partition 100% and 100% | signoff coverage | met |
-| mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | signoff mutants | met |
-| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 um to the spine | top-13r, `make targets` | met |
-| SLVT share per level | 32% at most | 9.9% plb_sweep, 5.5% top | top-13r, `make targets` | met |
-| scan chains | 350 flops, 10% balance | 14 of 282 to 283 flops per partition, 28 of 297 to 298 at the top | top-13r, `make targets` | met |
-| scan shift through every chain | all chains | 14 of 14, 84 of 84 | top-13r, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
-| no control output unknown after reset | all | 0 of 9, 0 of 5 | top-13r, `make xcheck-plb_sweep xcheck-plb_top` | met |
-| flat timing, both levels, all modes | 0 ps; release 1.1: +5 ps setup | setup +8.4 ps func and mbist, +1,160.2 ps shift (SS); hold +1.3 ps in each mode (FF) (release-1.1: +8.4 and +0.5 ps; top-12r: -10.4 ps setup) | top-13r, `make flat-timing` | met |
-| static drop, partition plus top | 3% a rail | VDD 0.384% + 1.47% = 1.86%, VSS 0.179% + 1.39% = 1.57% | top-13r, `make targets` | met |
-| partition-facing registers within 40 um | all | 1,372 of 1,372 (top-10: 84 at 90 to 93 um) | top-13r, `make plb_top-check` on the placement database | met |
+| plb_sweep sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-14r2, signoff | met |
+| plb_sweep setup and hold, all modes | 0 ps | +5.9 ps at SS, +4.1 ps at FF (release 1.2: +8.4, +2.5) | top-14r2, signoff | met |
+| plb_sweep static drop | 0.5% a rail | VDD 0.320%, VSS 0.179% (release 1.2: 0.384%, 0.179%) | top-14r2, signoff | met |
+| plb_sweep outline | 10,620 to 10,630 um2 | 87.48 x 121.50 um, 10,629 um2 | top-14r2, signoff goals | met |
+| plb_top sign-off | SIGNOFF PASS | 29 checks passed and record failed in the run (excepted endpoints 752, recorded 736); SIGNOFF PASS with `--record` on its databases (record not applicable, as it wrote the figures) | top-14r2, signoff | met |
+| plb_top setup and hold, all modes | 0 ps | +24.94 ps at SS, +0.99 ps at FF (release 1.2: +21.97, +1.33) | top-14r2, signoff | met |
+| plb_top routing, DRC, LVS | clean | no router marker; drc and lvs pass | top-14r2, signoff | met |
+| plb_top static drop | 2.5% a rail | VDD 1.47% at u_cell1.u_ram, VSS 1.39% at u_cell0.u_ram | top-14r2, signoff | met |
+| plb_top port skew, clock slew | 46.9 ps, 60 ps | 31.0 ps at SS (release 1.2: 19.1 ps); 57.12 ps at TT (release 1.2: 48.54 ps) | top-14r2, signoff | met |
+| plb_top slew | 0.32 ns | no pin over; worst 0.257 ns at SS | top-14r2, signoff | met |
+| plb_top power, workload at TT | reported; release 1.1: not above top-10's | 211.80 mW with its partitions (release 1.2: 211.69, top-10: 212.66 mW) | top-14r2, signoff | met |
+| plb_top register clock latency at SS | mean 420 ps, spread 66 ps at most | mean 438.7 ps, spread 73.7 ps (400.6 to 474.3 ps; release 1.2: 419.6 and 54.0 ps) | top-14r2, `make clock-targets` | missed (signoff/pending) |
+| plb_top SRAM clock pins at SS | within the register range | 412.1 to 452.5 ps | top-14r2, `make clock-targets` | met |
+| plb_top partition tap error at SS | 10 ps at most | -4.1 to +6.5 ps, against the top's mean less the partition's insertion delay at the pin's slew (release 1.2: -5.1 to +7.8 ps) | top-14r2, `make clock-targets` | met |
+| plb_top hold buffers | 3,000 at most | 1,457 (release 1.2: 1,529) | top-14r2, `make clock-targets` | met |
+| plb_top gate-level simulation | pass | 24 of 24 | top-14r2, signoff | met |
+| plb_sweep size | 26,000 cells planned | 25,430 synthesized | top-14r2 synthesis | met |
+| plb_top own size | 16,000 planned, 32,000 locked | 35,467 synthesized (the merger's input FIFOs and the partition copies, see doc/spec.rst) | top-14r2 synthesis | within the locked 1.5 x 32,000 |
+| line and branch coverage | 90% each | top 99.87% and 99.86%, partition 100% and 100% | top-14r2, signoff coverage | met |
+| mutants | 85% of 30, 70% of 20 in control | top 28 and 18, partition 29 and 17 | top-14r2, signoff mutants | met |
+| channels between partitions | 10 um at most | 8.05 um in a column, 2.16 um to the spine | top-14r2, `make targets` | met |
+| SLVT share per level | 32% at most | 9.6% plb_sweep, 5.9% top | top-14r2, `make targets` | met |
+| scan chains | 350 flops, 10% balance | 14 of 283 flops per partition, 28 of 295 to 296 at the top | top-14r2, `make targets` | met |
+| scan shift through every chain | all chains | 14 of 14, 84 of 84 | top-14r2, `make scan-sim-plb_sweep scan-sim-plb_top` | met |
+| no control output unknown after reset | all | 0 of 9, 0 of 5 | top-14r2, `make xcheck-plb_sweep xcheck-plb_top` | met |
+| flat timing, both levels, all modes | 0 ps; release 1.1: +5 ps setup | setup +5.9 ps func and mbist, +1,144.1 ps shift (SS); hold +1.0 ps func and mbist, +1.4 ps shift (FF) (release 1.2: +8.4 and +1.3 ps) | top-14r2, `make flat-timing` | met |
+| static drop, partition plus top | 3% a rail | VDD 0.32% + 1.47% = 1.79%, VSS 0.179% + 1.39% = 1.57% | top-14r2, `make targets` | met |
+| partition-facing registers within 40 um | all | 1,372 of 1,372 | top-14r2, `make plb_top-check` on the placement database | met |
 
 ## Mended RTL
 
@@ -142,9 +141,19 @@ by a new run in place of an ECO (doc/spec.rst, RTL freeze).
 
 Open on the mended RTL:
 
-- Run top-14r has not finished, so the top's final layout, its sign-off,
-  flat timing and the project's own checks have not been read on the
-  mended RTL.
+- `make clock-targets` misses the top's register clock latency on
+  top-14r2: mean 438.7 ps at SS against 420 ps, and spread 73.7 ps
+  against 66 ps. The ECO's root delay buffer landed 29 ps past its aim,
+  and its branch that sizes that buffer again when every tap is early
+  never runs, since `tune_partition_taps` starts its lateness at zero.
+  The gated registers arrive 23 ps after the free ones on the final
+  extraction, where the tree stage balanced them on its estimate, and no
+  ECO round balances them again (runs/top-14.rst, Run top-14r2). The
+  row stands in signoff/pending.
+- The top's hold margin is thinner than release 1.2's: +0.99 ps at FF in
+  sign-off (cfg_addr[15] to `u_regs.addr_q[13]`) and +1.0 ps in flat
+  timing. The gated registers' clock slew is 57.12 ps at TT against
+  sign-off's 60 ps.
 - The partition-side cases of the first defect, where the top lowers a
   ready as `ctl_done` rises or answers rows 20 to 40 cycles late, are
   simulated by the partition bench (`make test-sweep-done`, plb_sweep
@@ -162,7 +171,7 @@ Open on the mended RTL:
   move it, so its offsets may need tuning again.
 - `pass_end` is now the end-of-pass beat's condition, so `list_ready`
   reaches the load enables of the 108 result flops in plb_regs in the
-  same cycle. That path's slack is read in top-14r.
+  same cycle. On top-14r2 that path has +47.5 ps at SS.
 
 ## Release 1.2
 
@@ -394,9 +403,9 @@ committed.
 ## Open items
 
 `signoff/pending` lists the specification's own targets that are still
-missed, with their causes; on top-13r none is, and the file is empty. The
-mended RTL's open items are in its section above, the first of them its
-layout run. Release 1.2's open items are in its section above: thin hold margins at
+missed, with their causes. On top-14r2 one row stands: the top's register
+clock latency, mean and spread (`make clock-targets`). The mended RTL's
+open items are in its section above. Release 1.2's open items are in its section above: thin hold margins at
 the top and flat (+1.33 and +1.3 ps), the gated registers' clock slew
 (48.54 ps), the timing view's clock pin without a slew, and the run in two
 parts. Release 1.1's register mean latency and the ECO's reading of the
