@@ -337,7 +337,15 @@ spread. The causes, from the ECO log and the final extraction:
   The clock gates' own pins moved from 297.5 to 362.9 ps, against 380.3 to
   427.0 ps for the free registers, so the gates' tree lost about 19 ps more
   than the registers' tree between the estimate and the extraction. No
-  ECO round balances the gated branches again.
+  ECO round balances the gated branches again. Sizing them again would
+  not close it: a probe on the final database and its extraction (each of
+  the 324 gates and its buffer given the pair from the tree stage's lists
+  that brings its registers nearest the free registers' mean, within
+  50 ps of slew; run by hand, not committed) moved the gated groups'
+  mean offset only from +23.4 to +21.2 ps, since nearly every group
+  already has the fastest pair. The gates' tree itself has to arrive
+  earlier, for example by a root delay of its own, smaller than the
+  registers' tree's.
 
 A trial of the first cause's correction alone (the lateness starting
 below every reading, top-14r2's build copied, from its detailed route) is
