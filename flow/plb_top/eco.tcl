@@ -386,7 +386,7 @@ proc tune_partition_taps {} {
     global tap_tolerance tap_delay_cell tap_tune_cells
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set late 0.0
+    set late -1e9
     foreach reading [tap_readings] {
         lassign $reading name arrival target
         set late [expr {max($late, [tap_earliest $name] - $target)}]
