@@ -508,6 +508,19 @@ router's markers.
      - 0
      - 0
      - plb_sweep 3,846, plb_top 6,267 (1,457 hold buffers)
+   * - top-14t
+     - plb_top
+     - top-14r2's build from its detailed route, beb907f's ECO, 8 threads
+       (ECO), 14 threads (sign-off)
+     - sign-off: SIGNOFF PASS with ``--record``; clock-targets, flat
+       timing, scan shift, xcheck, targets and plb_top-check pass
+       (runs/top-14.rst)
+     - +22.43, flat +5.9
+     - 0
+     - +1.38, flat +1.4
+     - 0
+     - 0
+     - 6,265 (1,454 hold buffers)
 
 Records:
 
@@ -551,7 +564,7 @@ Records:
 - ``release-1.1.rst``: release 1.1's ``make signoff`` and ``--record`` runs.
 - ``top-14.rst``: four mends of function and their tests, the partition
   bench, the constraint check of the top's stages, the frozen partition
-  outline, and runs top-14a, top-14b, top-14r and top-14r2.
+  outline, and runs top-14a, top-14b, top-14r, top-14r2 and top-14t.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

@@ -347,9 +347,7 @@ spread. The causes, from the ECO log and the final extraction:
   earlier, for example by a root delay of its own, smaller than the
   registers' tree's.
 
-A trial of the first cause's correction alone (the lateness starting
-below every reading, top-14r2's build copied, from its detailed route) is
-in ``Trial top-14t`` below if it finished before these notes.
+Trial top-14t below corrects the first cause, and in it both rows pass.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +402,61 @@ in ``Trial top-14t`` below if it finished before these notes.
 Pictures of the final database: runs/plb_top_final_small_top14r2.png
 (``scripts/clock_image.tcl``, resolution 0.35) and
 runs/plb_top_clock_tree_top14r2.png (resolution 0.2).
+
+Trial top-14t
+-------------
+
+Top-14r2's build copied, with ``tune_partition_taps`` starting its
+lateness below every reading (commit beb907f's flow/plb_top/eco.tcl), and
+the top run on from its detailed route, 8 threads: ECO, final database
+and ``make clock-targets``. The ECO's rounds::
+
+    ECO round 1: setup slack -23.52 ps (target 5.0), hold slack -8.14 ps, 261 slew and load violations, taps off: u_sweep0 -19.4 ps, u_sweep1 +51.9 ps, u_sweep2 -26.9 ps, u_sweep3 +40.9 ps
+    register tree: delay buffer tree_delay_19933 BUFx2_ASAP7_75t_L last at the root, registers' mean 366.9 to 405.8 ps against 407.3 ps
+    ECO round 2: setup slack -17.59 ps (target 5.0), hold slack -12.33 ps, 15 slew and load violations, taps off: u_sweep0 -33.8 ps, u_sweep1 -29.3 ps, u_sweep2 -34.9 ps, u_sweep3 -28.0 ps
+    register tree: delay buffer tree_delay_19933 BUFx6f_ASAP7_75t_R last at the root, registers' mean 436.7 to 406.2 ps against 407.4 ps
+    ECO round 3: setup slack 26.37 ps (target 5.0), hold slack -1.09 ps, 0 slew and load violations, taps off: u_sweep0 +10.8 ps, u_sweep1 +15.3 ps, u_sweep2 +9.7 ps, u_sweep3 +16.7 ps
+    register tree: delay buffer tree_delay_19933 BUFx3_ASAP7_75t_R last at the root, registers' mean 391.7 to 409.9 ps against 406.9 ps
+    ECO: the last reroute: setup 22.43 ps, hold 1.40 ps, 0 slew and load violations
+
+Rounds 1 and 2 read as in top-14r2. From round 2 on, the root buffer is
+sized again, and each resize moves the registers' mean by a different
+amount at the next extraction than on its estimate (406.2 ps estimated,
+391.7 ps extracted). ``make clock-targets`` on the final database::
+
+    plb_top register latency spread      66.0 ps at SS    61.7 ps (378.4 to 440.2 ps, mean 410.8 ps)   PASS
+    plb_top register mean latency        420.0 ps at SS   mean 410.8 ps                                PASS
+    plb_top SRAM clock pins              register range   390.9 to 430.8 ps                            PASS
+    plb_top tap u_sweep0                 10.0 ps at SS    -7.9 ps (187.4 ps against 195.3 ps)          PASS
+    plb_top tap u_sweep1                 10.0 ps at SS    -3.4 ps (194.7 ps against 198.1 ps)          PASS
+    plb_top tap u_sweep2                 10.0 ps at SS    +0.6 ps (208.8 ps against 208.2 ps)          PASS
+    plb_top tap u_sweep3                 10.0 ps at SS    -2.1 ps (195.6 ps against 197.7 ps)          PASS
+    plb_top hold buffers                 3000             1454                                         PASS
+
+The spread passes as well, although no step balances the gated branches:
+how the smaller root buffer moved the gated registers against the free
+ones was not read. The trial is not a release run: it starts from
+top-14r2's detailed route at a different thread count for the ECO, and
+its remaining checks are below.
+
+The trial's top then went on at 14 threads from its final database: GDS,
+``signoff run signoff/plb_top.toml --record`` (with ``--record`` at once,
+since its figures were bound to move from top-14r2's; the record it wrote
+was not kept, and runs/signoff.csv keeps top-14r2's figures), the
+hand-off and the top's own checks, with top-14r2's partition sign-off
+folder, whose databases are the same::
+
+    SIGNOFF PASS plb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT func SS setup WNS 5.9 ps TNS 0.0 ps PASS
+    FLAT func FF hold WNS 1.4 ps TNS 0.0 ps PASS
+    FLAT shift SS setup WNS 1106.4 ps TNS 0.0 ps PASS
+    FLAT shift FF hold WNS 1.8 ps TNS 0.0 ps PASS
+
+Its top reads setup +22.43 ps, hold +1.38 ps at FF (cfg_addr[15] to
+``u_regs.addr_q[13]``), clock slew 57.53 ps at TT, port skew 25.6 ps at
+SS, 211.79 mW, drop 1.47% and 1.39%, mutants 28 of 30 and 18 of 20.
+``make clock-targets`` (above), scan shift (84 of 84 chains), xcheck
+(0 of 5 unknown), ``make targets`` and ``plb_top-check`` (1,372 of 1,372
+partition-facing registers within 40 um) passed on the trial's top. The
+partition's own checks were not run again, as its databases are
+top-14r2's.

@@ -22,8 +22,16 @@ passes (setup +5.9 ps, hold +1.0 ps). Every own check passes except
 `make clock-targets`, which misses the top's register clock latency:
 mean 438.7 ps at SS against 420 ps, and spread 73.7 ps against 66 ps
 (signoff/pending). The mended design is therefore not signed off, and
-release 1.2 below stays the signed-off design. The commits after 9624972
-add the partition bench and records, which `make signoff` does not read.
+release 1.2 below stays the signed-off design.
+
+Commit beb907f corrects the cause of the mean's miss in the top's ECO
+(its register-tree delay buffer was never sized again). Trial top-14t ran
+top-14r2's top on from its detailed route with that ECO: `make
+clock-targets` then passes every row (mean 410.8 ps, spread 61.7 ps, taps
+-7.9 to +0.6 ps), the top reads SIGNOFF PASS (run with `--record`), and
+flat timing passes (setup +5.9 ps, hold +1.4 ps). A single uninterrupted `make signoff` of
+main has not been run since. The other commits after 9624972 add the
+partition bench and records, which `make signoff` does not read.
 
 Release 1.2 is commit 61ef0fe, which records run top-13r's figures in
 runs/signoff.csv (runs/top-13.rst). Top-13r is `make THREADS=10 signoff` of commit 9d27c01
@@ -149,7 +157,10 @@ Open on the mended RTL:
   The gated registers arrive 23 ps after the free ones on the final
   extraction, where the tree stage balanced them on its estimate, and no
   ECO round balances them again (runs/top-14.rst, Run top-14r2). The
-  row stands in signoff/pending.
+  row stands in signoff/pending. Main's ECO sizes the root buffer again
+  (beb907f), and trial top-14t passes both rows from top-14r2's detailed
+  route; how the gated registers came back within the spread there was
+  not read, so the gated branches' balance is still left to chance.
 - The top's hold margin is thinner than release 1.2's: +0.99 ps at FF in
   sign-off (cfg_addr[15] to `u_regs.addr_q[13]`) and +1.0 ps in flat
   timing. The gated registers' clock slew is 57.12 ps at TT against
