@@ -152,8 +152,8 @@ BUFx4_ASAP7_75t_R and each output loaded with 10 fF.
 
 rst_n and cfg_rst_n have no input delay. Each is bounded at one period of its
 clock (0.9375 ns and 5 ns) with no hold check, because each asserts
-asynchronously and also gates outputs at the port: rst_n the stream outputs
-and an acknowledge not yet seen, cfg_rst_n the acknowledge. test_mode,
+asynchronously and also gates outputs at the port: rst_n the stream outputs,
+cfg_rst_n the acknowledge. test_mode,
 scan_en and mbist_en are static in every mode.
 
 The partition was closed against input and output delays of 562.5 ps (func

@@ -154,14 +154,13 @@ inputs may change up to 2.25 ns after a cfg_clk edge and ``cfg_ack`` and
 when neither domain is in reset. A request raised while cfg_rst_n is low is
 not taken; it is taken after the reset ends if it is still held.
 
-``cfg_ack`` does not rise from the fall of rst_n until the second cfg_clk
-edge after rst_n rises. An access not acknowledged before rst_n fell is
-performed after the release and acknowledged then. A ``cfg_ack`` that rose
-on the cfg_clk edge before rst_n fell has not yet been seen, so it falls at
-once with rst_n, and its access is performed again after the release. Apart
-from a cfg_rst_n, this is the only case in which ``cfg_ack`` changes between
-cfg_clk edges. An access acknowledged before rst_n fell stands, with
-``cfg_ack`` high until ``cfg_req`` is low.
+``cfg_ack`` changes only on cfg_clk edges, apart from a fall with
+cfg_rst_n. It does not rise from the fall of rst_n until the second cfg_clk
+edge after rst_n rises. An access whose ``cfg_ack`` had not risen when rst_n
+fell is performed after the release and acknowledged then. An access whose
+``cfg_ack`` had risen is finished, even if rst_n falls in the cycle after,
+and ``cfg_ack`` stays high until ``cfg_req`` is low. The clk reset then
+clears that register as it clears any earlier write.
 
 plb_top registers
 -----------------

@@ -538,13 +538,15 @@ cfg_clk side, so while ``rst_at_cfg`` is high:
 - The request state ignores ``xack_s`` and keeps ``xreq`` high. The clk side
   performs the access after its release with the same address and data (no
   register has a read side effect).
-- In the offer state, the first cycle of ``cfg_ack``, the acknowledge is
-  hidden at the port at once, so it is never seen there. The state machine
-  lowers ``cfg_ack`` and returns to the request state, and the access is
-  performed again after the release.
-- In the acknowledge state the access was seen acknowledged before the
-  reset. ``cfg_ack`` stays high, and the state machine waits for ``req_q``
-  to fall as usual.
+- In the capture state, on the edge on which ``cfg_ack`` would rise, the
+  acknowledge register ``ack_q`` loads the inverse of ``rst_at_cfg``, and
+  ``cfg_ack`` is that register. If it stays low, the offer state that
+  follows returns to the request state, and the access is performed again
+  after the release. This decision is made by that one flop, because
+  ``rst_at_cfg`` rises asynchronously.
+- Once ``cfg_ack`` has risen the access is finished. It stays high through
+  the offer and acknowledge states whatever ``rst_at_cfg`` does, and the
+  state machine waits for ``req_q`` to fall as usual.
 
 While ``rst_at_cfg`` is high the acknowledge synchronizer empties, so the
 first ``xack_s`` taken after it falls comes from an access performed after
@@ -569,9 +571,9 @@ synchronously on the synchronized reset, or not at all. The partitions get
 the top's synchronized clk reset through one register stage each.
 
 ``pos_ready`` and ``list_valid`` are ANDed with ``rst_n`` at the port, and
-``cfg_ack`` with ``cfg_rst_n`` and, in the offer state, with the inverse of
-``rst_at_cfg``, so no port completes a transfer on the first edge of a
-reset. ``pos_ready`` is also ANDed with the inverse of ``test_mode``,
+``cfg_ack`` with ``cfg_rst_n``, so no port completes a transfer on the first
+edge of its own domain's reset. ``cfg_ack`` rises only on a cfg_clk edge at
+which ``rst_at_cfg`` is low. ``pos_ready`` is also ANDed with the inverse of ``test_mode``,
 because its flop shifts scan data in shift mode.
 
 .. list-table:: What each reset does
@@ -585,8 +587,10 @@ because its flop shifts scan data in shift mode.
        Registers return to their reset values. After release the cell table
        is cleared (128 cycles) before ``pos_ready`` rises. ``cfg_ack`` does
        not rise from the fall of ``rst_n`` until the second cfg_clk edge
-       after its release. A register access not acknowledged before
-       ``rst_n`` fell is performed after the release and acknowledged then.
+       after its release. A register access whose ``cfg_ack`` had not risen
+       when ``rst_n`` fell is performed after the release and acknowledged
+       then. One whose ``cfg_ack`` had risen stands, and the reset clears
+       its register.
    * - cfg_rst_n alone
      - The cfg_clk side returns to idle with ``cfg_ack`` low. An access not
        yet seen by the clk side is dropped; one already performed stands.
@@ -685,7 +689,7 @@ the locked bench, coverage and mutants pass on the changed RTL, and the
 top adds 63 flops to its chains.
 
 A second exception, for release 1.3, changes function at both levels and
-is laid out by a new run of both levels in place of an ECO. It mends four
+is laid out by a new run of both levels in place of an ECO. It mends five
 defects:
 
 - A partition raised ``ctl_done`` while its loader still had row requests
@@ -696,6 +700,11 @@ defects:
 - A register write performed just before a clk reset was acknowledged
   during the reset and lost. The cfg_clk side now sees the clk reset
   through a third reset synchronizer (Register port and crossing).
+- A ``cfg_ack`` that rose just before a clk reset fell again with
+  ``rst_n`` inside the port's output budget, and its access was asked for
+  again, so the port later performed an access that no request held.
+  ``cfg_ack`` is now a register, and the edge on which it would rise
+  decides whether the clk domain is out of reset.
 - STATUS's BUSY fell one edge before the pass count, the flags and the
   pass results changed. All of them now change on the edge that takes the
   end-of-pass beat.

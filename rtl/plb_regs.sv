@@ -55,9 +55,10 @@ module plb_regs (
   // HANDSHAKE (cfg_clk)
   // rst_at_cfg rises with rst_n and falls on the second cfg_clk edge after
   // rst_n rises. While it is high xack_s may still carry the acknowledge of
-  // an access that the clk reset undid, so REQUEST ignores it. An
-  // acknowledge that meets rst_at_cfg in OFFER, its first cycle, was never
-  // seen at the port, so the access is asked for again.
+  // an access that the clk reset undid, so REQUEST ignores it. ack_q alone
+  // decides, on the edge on which cfg_ack would rise, whether the clk domain
+  // is out of reset; OFFER follows it and asks for the access again if not.
+  // A raised acknowledge stands until the requester lowers cfg_req.
   typedef enum logic [2:0] {
     IDLE,
     REQUEST,
@@ -101,15 +102,14 @@ module plb_regs (
         end
         CAPTURE: begin
           state <= OFFER;
-          ack_q <= 1'b1;
+          ack_q <= !rst_at_cfg;
         end
         OFFER: begin
-          if (rst_at_cfg) begin
+          if (ack_q) begin
+            state <= ACKNOWLEDGE;
+          end else begin
             state <= REQUEST;
             xreq <= 1'b1;
-            ack_q <= 1'b0;
-          end else begin
-            state <= ACKNOWLEDGE;
           end
         end
         default: begin
@@ -122,9 +122,7 @@ module plb_regs (
     end
   end
 
-  // A clk reset hides an offered acknowledge at once. One already seen at
-  // the port stays up until the requester lowers cfg_req.
-  assign cfg_ack = ack_q && (!rst_at_cfg || (state == ACKNOWLEDGE));
+  assign cfg_ack = ack_q;
 
   always_ff @(posedge cfg_clk) begin
     if (state == CAPTURE) begin

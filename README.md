@@ -119,7 +119,7 @@ run --record` wrote on top-14r2's databases.
 
 ## Mended RTL
 
-Four defects of release 1.2, each mended where it arose, with a test in
+Five defects of release 1.2, each mended where it arose, with a test in
 an existing bench run that fails on release 1.2 and passes on the mended
 RTL (runs/top-14.rst):
 
@@ -133,6 +133,12 @@ RTL (runs/top-14.rst):
   port's cfg_clk side now sees the clk reset through its own reset
   synchronizer (test=reset_clk, and no cfg_ack rise during rst_n in every
   run).
+- A cfg_ack that rose just before rst_n fell was withdrawn with rst_n
+  inside the port's output budget, and its access was asked for again, so
+  the port later performed an access with no request behind it. cfg_ack
+  is now a register, and the edge on which it would rise decides whether
+  the clk domain is out of reset (test=reset_clk, and cfg_ack changes only
+  on cfg_clk edges in every run).
 - A STATUS read that met the end of a pass could return BUSY low with the
   old pass count and flags. BUSY and every end-of-pass field now change
   on the edge that takes the end-of-pass beat (test=regs).
