@@ -183,6 +183,25 @@ Open on the mended RTL:
 - The bench's twelve runs take 37.75 to 44 s together, depending on the
   machine's load, against sign-off's allowance of 40 s; the mbist_stuck
   run takes most of it.
+- The register-port case after an acknowledge (clk_reset_after_ack in
+  test=reset_clk) drops rst_n at 1.63 ns and at random leads before the
+  edge, at the bench's clocks (0.9375 and 5.003 ns) and on one seed. Of
+  its checks, and of the rise-in-reset checks that now judge the edge on
+  which cfg_ack rose, these were not seen failing on a bad input: PASS_BEATS
+  at its reset value in the rounds without a second write, the rise after
+  more than 20 ns of reset, the rise on the first cfg_clk edge after the
+  release, and the case's time-out guards. On release 1.2 the rounds with
+  a 20-cycle reset and a second write leave correct register values and
+  fail only the port's timing checks. The check that cfg_ack holds
+  through the last 2.25 ns before an edge assumes the functional cfg_clk
+  period, and only this case uses it.
+- The register port's cfg_clk state machine samples `rst_at_cfg`, which
+  rises asynchronously with rst_n, in more than one flop in the request
+  state (the state bits and `xreq`). A reset that falls within a flop's
+  setup window of the edge that sees the acknowledge can leave them
+  disagreeing. Some of the mixed states only ask for the access again, but
+  the request state with `xreq` low waits for an acknowledge that does not
+  come. The acknowledge itself is decided by `ack_q` alone.
 - The STATUS test hits the edge that takes the end-of-pass beat in a
   window of one edge. A change of the earlier steps of the regs run can
   move it, so its offsets may need tuning again.
