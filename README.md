@@ -151,7 +151,9 @@ a stitched netlist with one SI pin undriven. The partition's floorplan
 keeps the frozen core, where it had sized the core from the netlist (run
 top-14b's die grew to 10,702 um2 on the mended RTL). The specification
 records the mends as the second exception to the RTL freeze, laid out
-by a new run in place of an ECO (doc/spec.rst, RTL freeze).
+by a new run in place of an ECO (doc/spec.rst, RTL freeze). No functional
+ECO script or metal patch was written for them, so none is left in the
+tree; the timing ECO stages under flow/ are part of every run.
 
 Open on the mended RTL:
 
