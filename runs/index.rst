@@ -521,6 +521,17 @@ router's markers.
      - 0
      - 0
      - 6,265 (1,454 hold buffers)
+   * - top-15r
+     - both
+     - a086287, fresh clone, empty build, 14 threads, uninterrupted
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top SIGNOFF FAIL on slack
+       (list_ready to the pass count) and record (runs/top-15.rst)
+     - plb_sweep +5.9, plb_top -22.04 (7 endpoints)
+     - -82.8 at the top
+     - +4.1, +0.05
+     - 0
+     - 0
+     - plb_sweep 3,846, plb_top 6,303
 
 Records:
 
@@ -565,6 +576,8 @@ Records:
 - ``top-14.rst``: four mends of function and their tests, the partition
   bench, the constraint check of the top's stages, the frozen partition
   outline, and runs top-14a, top-14b, top-14r, top-14r2 and top-14t.
+- ``top-15.rst``: the register port's acknowledge from a register, its
+  bench case, and run top-15r.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.
