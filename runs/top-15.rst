@@ -116,5 +116,8 @@ inputs passed. ``make signoff`` ended with rc 2 at 05:03 UTC, 4 h 30 min
 after it started.
 
 Not done for this run: ``signoff run --record``, since the top fails
-slack. No pictures were drawn. The mend of the setup miss and of the
-spread was not tried.
+slack. The mend of the setup miss and of the spread was not tried.
+
+Picture of the final database, with the clock nets drawn:
+runs/plb_top_final_small_top15r.png (``scripts/clock_image.tcl``,
+resolution 0.35).
