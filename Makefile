@@ -85,7 +85,7 @@ build/$(1)/2_3_pins.odb: build/$(1)/stamps/pins
 	$$(call openroad_stage,$(1),pins)
 
 build/$(1)/stamps/place: build/$(1)/2_3_pins.odb FORCE
-	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl)
+	$$(call stamp,$$< $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl))
 
 build/$(1)/3_1_place.odb: build/$(1)/stamps/place
 	$$(call openroad_stage,$(1),place)

@@ -8,6 +8,12 @@ set_dont_use $sizing_dont_use
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
+# LEVEL STEPS
+# A level's own steps between global placement and legalization.
+if {[file exists flow/$block/place.tcl]} {
+    source flow/$block/place.tcl
+}
+
 # UNIT REGIONS
 if {[llength $unit_prefixes]} {
     unit_regions

@@ -1,0 +1,91 @@
+# PULLED CONES
+# Global placement can split a register group whose inputs also fan out to
+# a distant unit, and place the shared logic between the two. Each pair of a
+# start port and a register group in placement_pulls is kept together: the
+# group's registers, and the combinational cells on paths from the port to
+# their data pins or from their outputs back to them, are moved to the
+# group's median location before legalization. The buffers among those
+# cells are removed, since they were placed for the old locations, and
+# design repair buffers the moved nets again.
+proc pull_cones {} {
+    global placement_pulls
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach {start pattern} $placement_pulls {
+        set regs [get_cells -hier $pattern]
+        set port [get_ports $start]
+        if {![llength $regs] || ![llength $port]} {
+            error "placement pull: nothing matches $start or $pattern"
+        }
+        set data {}
+        set outputs {}
+        array unset group
+        foreach reg $regs {
+            set group([get_full_name $reg]) 1
+            lappend data {*}[get_pins -of_objects $reg -filter "direction == input && name == D"]
+            lappend outputs {*}[get_pins -of_objects $reg -filter "direction == output"]
+        }
+        if {[llength $data] != [llength $regs]} {
+            error "placement pull: [llength $regs] registers in $pattern, [llength $data] data pins"
+        }
+        array unset reached
+        foreach cell [get_fanout -from $port -flat -only_cells] {
+            set reached([get_full_name $cell]) 1
+        }
+        foreach cell [get_fanout -from $outputs -flat -only_cells] {
+            set reached([get_full_name $cell]) 1
+        }
+        set xs {}
+        set ys {}
+        foreach reg $regs {
+            lassign [[sta::sta_to_db_inst $reg] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set middle [expr {[llength $regs] / 2}]
+        set x0 [lindex [lsort -integer $xs] $middle]
+        set y0 [lindex [lsort -integer $ys] $middle]
+        set buffers {}
+        set cells {}
+        foreach cell [get_fanin -to $data -flat -only_cells] {
+            set name [get_full_name $cell]
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL" || ![info exists reached($name)] || [$inst isFixed]} {
+                continue
+            }
+            if {[[$inst getMaster] isSequential] && ![info exists group($name)]} {
+                continue
+            }
+            if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                lappend buffers $name
+            } else {
+                lappend cells $inst
+            }
+        }
+        if {[llength $buffers]} {
+            remove_buffers {*}$buffers
+            foreach name $buffers {
+                if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                    error "placement pull: buffer $name was not removed"
+                }
+            }
+        }
+        set farthest 0.0
+        foreach inst $cells {
+            lassign [$inst getLocation] x y
+            set farthest [expr {max($farthest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+            $inst setLocation $x0 $y0
+        }
+        puts [format "placement pull %s to %s: %d buffers removed, %d cells moved to (%.1f, %.1f), the farthest %.1f um away" \
+            $start $pattern [llength $buffers] [llength $cells] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $farthest]
+    }
+}
+
+# The pass count, which the end-of-pass beat carries, and the pass-end
+# logic that loads it from list_ready stay together beside the merger.
+# Top-15r's placement put the count's bits 0 and 1 and that logic 100 to
+# 150 um south, toward the pass results in u_regs that the same condition
+# loads, and the top missed setup by 22 ps at sign-off on these paths.
+set placement_pulls {list_ready u_sort.u_pass.eop_pass*}
+pull_cones
+estimate_parasitics -placement
+repair_design
