@@ -276,7 +276,7 @@ ci-flow:
 clean-%:
 	rm -rf build/$*
 
-include ci.mk mk/gatesim.mk mk/checks.mk mk/integration.mk mk/sweep_tb.mk
+include ci.mk mk/gatesim.mk mk/checks.mk mk/integration.mk mk/sweep_tb.mk mk/bench_cases.mk
 
 # POWER SOURCES
 # The top's bump grid, as signoff's feed points, from its power grid
