@@ -197,16 +197,20 @@ Open on the mended RTL:
   run takes most of it.
 - The register-port case after an acknowledge (clk_reset_after_ack in
   test=reset_clk) drops rst_n at 1.63 ns and at random leads before the
-  edge, at the bench's clocks (0.9375 and 5.003 ns) and on one seed. Of
-  its checks, and of the rise-in-reset checks that now judge the edge on
-  which cfg_ack rose, these were not seen failing on a bad input: PASS_BEATS
-  at its reset value in the rounds without a second write, the rise after
-  more than 20 ns of reset, the rise on the first cfg_clk edge after the
-  release, and the case's time-out guards. On release 1.2 the rounds with
-  a 20-cycle reset and a second write leave correct register values and
-  fail only the port's timing checks. The check that cfg_ack holds
-  through the last 2.25 ns before an edge assumes the functional cfg_clk
-  period, and only this case uses it.
+  edge, at the bench's clocks (0.9375 and 5.003 ns) and on one seed.
+  `make test-bench-cases` shows four of its checks failing on patched
+  copies of the RTL: PASS_BEATS kept through a clk reset, an access
+  acknowledged inside a clk reset, `rst_at_cfg` without its synchronizer,
+  and `cfg_ack` held high after the acknowledge state. The rise after more
+  than 20 ns of reset can only fire in test=review, whose resets are longer
+  than any of test=reset_clk, so that patch is judged there. The case's
+  guard for a SCRATCH write that is never acknowledged was not seen
+  failing, since such RTL fails the earlier write rounds first and the
+  bench stops printing after 40 errors. On release 1.2 the rounds with a
+  20-cycle reset and a second write leave correct register values and
+  fail only the port's timing checks. The check that cfg_ack holds through
+  the last 2.25 ns before an edge assumes the functional cfg_clk period,
+  and only this case uses it.
 - The register port's cfg_clk state machine samples `rst_at_cfg`, which
   rises asynchronously with rst_n, in more than one flop in the request
   state (the state bits and `xreq`). A reset that falls within a flop's
@@ -376,7 +380,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
   partition bench (`make test-sweep-done`) and its run on a partition whose
   done does not wait for the loader, which must fail
-  (`make test-sweep-done-case`), the
+  (`make test-sweep-done-case`), the top bench on four patched copies of
+  the register port, each of which must fail with its check's message
+  (`make test-bench-cases`, about 5 minutes), the
   partition's flow through global placement with the floorplan and scan
   check and the placement stage's constraint check on a scan input left
   undriven (`make ci-flow`), and `signoff run --early` on the placed
