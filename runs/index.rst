@@ -532,6 +532,30 @@ router's markers.
      - 0
      - 0
      - plb_sweep 3,846, plb_top 6,303
+   * - top-16t
+     - plb_top
+     - top-15r's database after the pin stage, d3f7506's placement, 4
+       threads, to detailed route
+     - trial of the pass count's placement step (runs/top-16.rst); ECO
+       round 1 read -16.76 ps on the extraction, then the trial was stopped
+     - +10.88 at global route
+     - 0
+     - -0.25 at global route
+     - 0
+     - not read
+     - not read
+   * - top-16c
+     - plb_top
+     - top-16t's database after the tree, one clone on the gates' tree's
+       longest net, 3 threads, to detailed route
+     - trial of the gates' tree (runs/top-16.rst, Register latency
+       spread): register spread 61.2 ps extracted, top-16t 93.9 ps
+     - not read
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
 
 Records:
 
@@ -578,6 +602,9 @@ Records:
   outline, and runs top-14a, top-14b, top-14r, top-14r2 and top-14t.
 - ``top-15.rst``: the register port's acknowledge from a register, its
   bench case, and run top-15r.
+- ``top-16.rst``: the pass count kept beside the merger in placement,
+  trials top-16t and top-16c, the cause of the register latency spread,
+  and run top-16r.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.
