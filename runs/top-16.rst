@@ -124,3 +124,88 @@ The clone was added after the gate sizing and before the ECO, so this is
 a reading of the tree, not of a sign-off run. The change was not in the
 flow when run top-16r reached its tree stage, so top-16r's tree is
 top-16t's.
+
+Run top-16r
+-----------
+
+``make THREADS=14 signoff`` of commit d3f7506 in a fresh clone with an
+empty build folder, uninterrupted, started 06:10 UTC. The top's placement
+step printed the same line as trial top-16t. The partition's inputs are
+top-15r's, and it repeated top-15r's figures::
+
+    SIGNOFF PASS plb_sweep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top failed slack, clocks and record::
+
+    FAIL  slack        61 of 63 items passed, 240 s
+            fail setup/func/SS: -0.010835 ns (at least 0), list_ready to u_regs.passes[7]_reg/D; 4 of 19076 endpoints miss, by 0.02211 ns in all
+            fail setup/mbist/SS: -0.010835 ns (at least 0), list_ready to u_regs.passes[7]_reg/D; 3 of 18976 endpoints miss, by 0.01729 ns in all
+    FAIL  clocks       21 of 24 items passed, 877 s
+            fail slew/func/TT: 61.575 ps (at most 60), u_merge.g_fifo[3].g_entry[10].value[16]_reg/CLK; 4 of 8293 pins over
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 750, recorded as 752 (within 0.02)
+            fail setup_slack_ns: -0.010835, recorded as 0.024943 (within 0.0187)
+    SIGNOFF FAIL plb_top (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The clock slew fails in shift and mbist too, on the same pin. Hold passes
+at +1.04 ps, and the top's power reads 211.81 mW.
+
+.. list-table:: The top's sign-off, top-15r against top-16r
+   :header-rows: 1
+
+   * - figure
+     - top-15r
+     - top-16r
+   * - worst setup at SS
+     - -22.04 ps, ``eop_pass[5]``
+     - -10.84 ps, ``u_regs.passes[7]``
+   * - failing endpoints, func
+     - 7, -82.8 ps in all
+     - 4, -22.1 ps in all
+   * - the pass count's bits
+     - worst path
+     - not among the failing
+   * - worst clock slew at TT
+     - 59.20 ps
+     - 61.58 ps (limit 60)
+   * - hold at FF
+     - +0.05 ps
+     - +1.04 ps
+   * - cell area
+     - 6,303.4 um2
+     - 6,315.8 um2
+
+The pass count's paths no longer fail. The four failing endpoints are
+``u_regs.passes[7]`` and the plb_pass phase registers ``phase_prefix``,
+``pos_ready`` and ``phase_scatter``, each reached from ``list_ready`` in
+the same cycle. In sign-off's report the port's input delay counts from
+the clock at ``u_sort.u_scatter.slots[92]`` (394.0 ps at SS), and the four
+registers are clocked 68 to 69 ps earlier (325 ps). The setup miss is
+therefore a share of the register tree's spread as much as of the path.
+The ECO's rounds read -19.49, -15.62 and -15.04 ps and its last reroute
+-18.57 ps on this path, with both corners loaded. A read of the ECO's
+routed database and last extraction in a session of its own, with SS
+alone and the flow's constraints, gave +12.69 ps on the same path, with
+the launch at 370.5 ps. Why that read differs from the ECO's and from
+sign-off's was not followed further.
+
+The clock slew miss is on a gated register of the merger's FIFO, behind
+the gates' tree whose longest net the section above describes (59.20 ps
+on top-15r's same pin).
+
+Own checks, on the same databases, after sign-off::
+
+    FLAT func SS setup WNS -13.4 ps TNS -33.2 ps FAIL
+    FLAT func FF hold WNS 0.1 ps PASS
+    FLAT shift SS setup PASS
+    FLAT mbist SS setup WNS -13.4 ps TNS -25.9 ps FAIL
+    plb_top register latency spread      66.0 ps at SS    97.6 ps (366.8 to 464.4 ps, mean 397.3 ps)   FAIL
+    plb_top register mean latency        420.0 ps at SS   mean 397.3 ps                                PASS
+    plb_top SRAM clock pins              register range   375.0 to 404.1 ps                            PASS
+    plb_top hold buffers                 3000             1541                                         PASS
+
+The taps read +0.6 to +4.1 ps, and the hand-off passed at both levels.
+The run's machine was replaced before the log's last own checks (scan
+shift, xcheck, targets and ``plb_top-check``) and its end were read, and
+its databases went with it, so this run has no picture and no further
+reading. ``signoff run --record`` was not run, since the top fails.
