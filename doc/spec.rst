@@ -537,7 +537,11 @@ cfg_clk side, so while ``rst_at_cfg`` is high:
 
 - The request state ignores ``xack_s`` and keeps ``xreq`` high. The clk side
   performs the access after its release with the same address and data (no
-  register has a read side effect).
+  register has a read side effect). The request state takes ``rst_at_cfg``
+  through one flop of its own, ``rst_req_q``, whose output both the state
+  bits and ``xreq`` take, because ``rst_at_cfg`` rises asynchronously and
+  two flops taking it directly could disagree on one edge. ``rst_req_q`` is
+  set by the cfg_clk reset.
 - In the capture state, on the edge on which ``cfg_ack`` would rise, the
   acknowledge register ``ack_q`` loads the inverse of ``rst_at_cfg``, and
   ``cfg_ack`` is that register. If it stays low, the offer state that
@@ -689,7 +693,7 @@ the locked bench, coverage and mutants pass on the changed RTL, and the
 top adds 63 flops to its chains.
 
 A second exception, for release 1.3, changes function at both levels and
-is laid out by a new run of both levels in place of an ECO. It mends five
+is laid out by a new run of both levels in place of an ECO. It mends six
 defects:
 
 - A partition raised ``ctl_done`` while its loader still had row requests
@@ -705,6 +709,10 @@ defects:
   again, so the port later performed an access that no request held.
   ``cfg_ack`` is now a register, and the edge on which it would rise
   decides whether the clk domain is out of reset.
+- A clk reset that fell at the edge on which the request state saw the
+  acknowledge could leave ``xreq`` low with the state still in request, and
+  the port then waited for an acknowledge that never came. The request
+  state now takes ``rst_at_cfg`` through one flop of its own.
 - STATUS's BUSY fell one edge before the pass count, the flags and the
   pass results changed. All of them now change on the edge that takes the
   end-of-pass beat.
@@ -719,8 +727,8 @@ new flops in the scan chains of both. The flow rebuilds both levels from
 the RTL in about three and a half hours, so both are laid out again from
 the mended RTL in one ``make signoff``. The ports, the outlines, the
 floorplans and the scan widths are unchanged. plb_sweep gains one flop,
-and the top loses 32 (the pass-cycle copy) and gains three (a state bit
-and two synchronizer flops).
+and the top loses 32 (the pass-cycle copy) and gains four (a state bit,
+two synchronizer flops and the request state's copy of ``rst_at_cfg``).
 
 Floorplan and budgets
 ---------------------

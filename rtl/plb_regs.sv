@@ -55,10 +55,13 @@ module plb_regs (
   // HANDSHAKE (cfg_clk)
   // rst_at_cfg rises with rst_n and falls on the second cfg_clk edge after
   // rst_n rises. While it is high xack_s may still carry the acknowledge of
-  // an access that the clk reset undid, so REQUEST ignores it. ack_q alone
-  // decides, on the edge on which cfg_ack would rise, whether the clk domain
-  // is out of reset; OFFER follows it and asks for the access again if not.
-  // A raised acknowledge stands until the requester lowers cfg_req.
+  // an access that the clk reset undid, so REQUEST ignores it. Since
+  // rst_at_cfg rises asynchronously, each decision on it is taken by one
+  // flop: REQUEST's by rst_req_q, whose output both the state bits and xreq
+  // take, and the acknowledge's by ack_q, which decides, on the edge on
+  // which cfg_ack would rise, whether the clk domain is out of reset; OFFER
+  // follows it and asks for the access again if not. A raised acknowledge
+  // stands until the requester lowers cfg_req.
   typedef enum logic [2:0] {
     IDLE,
     REQUEST,
@@ -81,6 +84,16 @@ module plb_regs (
     .q   (xack_s)
   );
 
+  logic        rst_req_q;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      rst_req_q <= 1'b1;
+    end else begin
+      rst_req_q <= rst_at_cfg;
+    end
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       state <= IDLE;
@@ -95,7 +108,7 @@ module plb_regs (
           end
         end
         REQUEST: begin
-          if (xack_s && !rst_at_cfg) begin
+          if (xack_s && !rst_req_q) begin
             state <= CAPTURE;
             xreq <= 1'b0;
           end

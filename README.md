@@ -211,13 +211,6 @@ Open on the mended RTL:
   fail only the port's timing checks. The check that cfg_ack holds through
   the last 2.25 ns before an edge assumes the functional cfg_clk period,
   and only this case uses it.
-- The register port's cfg_clk state machine samples `rst_at_cfg`, which
-  rises asynchronously with rst_n, in more than one flop in the request
-  state (the state bits and `xreq`). A reset that falls within a flop's
-  setup window of the edge that sees the acknowledge can leave them
-  disagreeing. Some of the mixed states only ask for the access again, but
-  the request state with `xreq` low waits for an acknowledge that does not
-  come. The acknowledge itself is decided by `ack_q` alone.
 - The STATUS test hits the edge that takes the end-of-pass beat in a
   window of one edge. A change of the earlier steps of the regs run can
   move it, so its offsets may need tuning again.
