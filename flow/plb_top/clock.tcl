@@ -442,6 +442,116 @@ foreach inst [$chip_block getInsts] {
 }
 puts "one buffer below each gate: $removed subtree buffers and dummy loads, $delays delay buffers taken out"
 
+# LONG GATE-TREE NETS SPLIT
+# A buffer of the gates' tree whose loads are the tree's leaves (buffers
+# that drive clock gates), spread over more than split_span um
+# (half-perimeter of their pins' box), gets a clone: the loads are halved
+# along the box's wider side by their position, the clone drives one half
+# from that half's centre and the buffer moves to the other's.
+# Top-15r's gates' tree had one BUFx12 (clkbuf_1_0__f_clk) driving nine of
+# its leaves over 154 um of pins and 232 um of routed wire: after
+# extraction its far leaves saw 198.6 ps of input slew, against 89.6 ps on
+# the placement estimate that the gate sizing below balances, so the gated
+# registers trailed the free ones (means 414.1 and 390.6 ps at SS) and the
+# register spread was 99.8 ps against 66. Trial top-16c split that net on
+# the sized tree of top-15r's database and read, after detailed routing
+# and extraction, the two halves' leaves at 290.8 and 307.8 ps (300.1 and
+# 351.7 ps unsplit), their input slew at 40.8 ps (187.3 ps), and a register
+# spread of 61.2 ps (93.9 ps). Split before the sizing, the sizing sees the
+# split tree.
+proc split_long_net {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$width >= $height ? $x : $y}] [[$iterm getInst] getName] $iterm]
+    }
+    set sorted [lmap item [lsort -real -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
+    set cut [expr {[llength $sorted] / 2}]
+    set kept [lrange $sorted 0 $cut-1]
+    set moved [lrange $sorted $cut end]
+    set name [$driver getName]_split
+    set clone [odb::dbInst_create [ord::get_db_block] [$driver getMaster] $name]
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create [ord::get_db_block] $name]
+    $output setSigType CLOCK
+    [$clone findITerm Y] connect $output
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $driver setLocation {*}[centre_of [lmap iterm $kept {$iterm getInst}]]
+    $clone setLocation {*}[centre_of [lmap iterm $moved {$iterm getInst}]]
+    $clone setPlacementStatus PLACED
+    puts [format "split %s: %d buffer loads over %.1f by %.1f um, %d moved to %s" [$net getName] \
+        [llength $loads] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $moved] $name]
+}
+
+proc drives_gates {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set long_nets {}
+foreach net [$chip_block getNets] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match *clkbuf* [[$output getInst] getName]] || \
+        ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set buffers 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]] || ![drives_gates $load]} {
+            set buffers 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$buffers || [llength $xs] < 4} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $split_span} {
+        lappend long_nets $net
+    }
+}
+foreach net $long_nets {
+    split_long_net $net
+}
+puts "long gate-tree nets split: [llength $long_nets]"
+
 set ::clock_tree_built 1
 read_sdc constraints/$block.func.sdc
 free_mode_ports

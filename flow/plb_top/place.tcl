@@ -1,20 +1,31 @@
 # PULLED CONES
 # Global placement can split a register group whose inputs also fan out to
 # a distant unit, and place the shared logic between the two. Each pair of a
-# start port and a register group in placement_pulls is kept together: the
-# group's registers, and the combinational cells on paths from the port to
-# their data pins or from their outputs back to them, are moved to the
-# group's median location before legalization. The buffers among those
+# start port and a list of register patterns in placement_pulls is kept
+# together: the registers, and the combinational cells on paths from the
+# port to their data pins or from their outputs back to them, are moved to
+# the median location of the first pattern's registers before
+# legalization. The buffers among those
 # cells are removed, since they were placed for the old locations, and
 # design repair buffers the moved nets again.
 proc pull_cones {} {
     global placement_pulls
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach {start pattern} $placement_pulls {
-        set regs [get_cells -hier $pattern]
+    foreach {start patterns} $placement_pulls {
+        set regs {}
+        foreach pattern $patterns {
+            set matched [get_cells -hier $pattern]
+            if {![llength $matched]} {
+                error "placement pull: nothing matches $pattern"
+            }
+            if {![llength $regs]} {
+                set anchors $matched
+            }
+            lappend regs {*}$matched
+        }
         set port [get_ports $start]
-        if {![llength $regs] || ![llength $port]} {
-            error "placement pull: nothing matches $start or $pattern"
+        if {![llength $port]} {
+            error "placement pull: nothing matches $start"
         }
         set data {}
         set outputs {}
@@ -36,12 +47,12 @@ proc pull_cones {} {
         }
         set xs {}
         set ys {}
-        foreach reg $regs {
+        foreach reg $anchors {
             lassign [[sta::sta_to_db_inst $reg] getLocation] x y
             lappend xs $x
             lappend ys $y
         }
-        set middle [expr {[llength $regs] / 2}]
+        set middle [expr {[llength $anchors] / 2}]
         set x0 [lindex [lsort -integer $xs] $middle]
         set y0 [lindex [lsort -integer $ys] $middle]
         set buffers {}
@@ -76,7 +87,7 @@ proc pull_cones {} {
             $inst setLocation $x0 $y0
         }
         puts [format "placement pull %s to %s: %d buffers removed, %d cells moved to (%.1f, %.1f), the farthest %.1f um away" \
-            $start $pattern [llength $buffers] [llength $cells] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $farthest]
+            $start $patterns [llength $buffers] [llength $cells] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $farthest]
     }
 }
 
@@ -84,8 +95,13 @@ proc pull_cones {} {
 # logic that loads it from list_ready stay together beside the merger.
 # Top-15r's placement put the count's bits 0 and 1 and that logic 100 to
 # 150 um south, toward the pass results in u_regs that the same condition
-# loads, and the top missed setup by 22 ps at sign-off on these paths.
-set placement_pulls {list_ready u_sort.u_pass.eop_pass*}
+# loads, and the top missed setup by 22 ps at sign-off on these paths. With
+# the count alone pulled (top-16r), those paths passed and the same
+# condition then reached the pass counter of u_regs, 150 um south, 10.8 ps
+# late at sign-off (u_regs.passes[7]). That counter, whose increment
+# depends on itself alone, goes with the pass count; the other result
+# registers of u_regs load their inputs on the same condition but passed.
+set placement_pulls {list_ready {u_sort.u_pass.eop_pass* u_regs.passes*}}
 pull_cones
 estimate_parasitics -placement
 repair_design
