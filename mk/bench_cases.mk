@@ -14,12 +14,16 @@ BENCH_CASES_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps
 
 # Patch, plusargs and the check's message as an extended regular expression.
 # No clk reset of test=reset_clk lasts over 20 ns, so the rise after a long
-# reset is provoked in the long resets of test=review.
+# reset is provoked in the long resets of test=review. test=reset_step is the
+# full 50 ps sweep of the clk reset across the acknowledge, which is too slow
+# for sign-off's runs, so it runs here on rtl/ and on its patch, and
+# test=reset_clk keeps a 500 ps sweep.
 BENCH_CASES = \
     'regs_pass_beats_kept;+test=reset_clk +seed=21;PASS_BEATS read [0-9a-f]{8} after .*, expected 000003ff$$' \
     'regs_ack_in_reset;+test=review;cfg_ack rose on the cfg_clk edge at [0-9.]+ ns while rst_n had been low for over 20 ns' \
     'regs_rst_at_cfg_bypass;+test=reset_clk +seed=21;cfg_ack rose on the cfg_clk edge at [0-9.]+ ns while rst_n was low or released after the edge before' \
-    'regs_ack_stuck;+test=reset_clk +seed=21;cfg_ack not seen at 0 in a [0-9]+-cycle clk reset [0-9.]+ ns before the edge after cfg_ack rose'
+    'regs_ack_stuck;+test=reset_clk +seed=21;cfg_ack not seen at 0 in a [0-9]+-cycle clk reset [0-9.]+ ns before the edge after cfg_ack rose' \
+    'regs_request_split;+test=reset_step;cfg_ack did not rise within [0-9]+ cfg_clk edges of the release'
 
 .PHONY: test-bench-cases
 

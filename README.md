@@ -122,9 +122,10 @@ run --record` wrote on top-14r2's databases.
 
 ## Mended RTL
 
-Five defects of release 1.2, each mended where it arose, with a test in
-an existing bench run that fails on release 1.2 and passes on the mended
-RTL (runs/top-14.rst):
+Six defects of release 1.2, each mended where it arose, with a test in
+a bench run that fails on release 1.2 or on a patched copy of the RTL and
+passes on the mended RTL (runs/top-14.rst, runs/top-15.rst and
+runs/top-17.rst):
 
 - A partition raised `ctl_done` while its loader still had row requests
   of the pass to send or answers owed, and the next pass took those
@@ -142,6 +143,16 @@ RTL (runs/top-14.rst):
   is now a register, and the edge on which it would rise decides whether
   the clk domain is out of reset (test=reset_clk, and cfg_ack changes only
   on cfg_clk edges in every run).
+- A clk reset that fell at the cfg_clk edge on which the request state
+  saw the acknowledge could leave `xreq` low with the state still in
+  request, since both took the asynchronous `rst_at_cfg` directly, and the
+  port then hung until cfg_rst_n. The request state now takes it through
+  one flop, `rst_req_q`. RTL simulation gives every flop the same value at
+  an edge, so the test (test=reset_step in `make test-bench-cases`, and a
+  500 ps sweep in test=reset_clk) fails on a patched copy whose state bits
+  sample `rst_at_cfg` half a cfg_clk cycle early, and on release 1.2's
+  request state before the mend patched the same way, not on that RTL
+  itself.
 - A STATUS read that met the end of a pass could return BUSY low with the
   old pass count and flags. BUSY and every end-of-pass field now change
   on the edge that takes the end-of-pass beat (test=regs).
@@ -192,16 +203,21 @@ Open on the mended RTL:
   fails without the loader's `row_state == R_IDLE` term, but not without
   any one of the other five terms of `wload_idle` (runs/top-14.rst,
   Partition bench).
-- The bench's twelve runs take 37.75 to 44 s together, depending on the
-  machine's load, against sign-off's allowance of 40 s; the mbist_stuck
-  run takes most of it.
+- The bench's twelve runs take 37.75 to 44 s together on an idle
+  machine, and 58 to 67 s with a layout run beside them, against
+  sign-off's allowance of 40 s; the mbist_stuck run takes most of it, and
+  test=reset_clk's 500 ps sweep adds about 0.4 s. Sign-off takes at most
+  twelve runs, so the full 50 ps sweep (test=reset_step, about 5 s) runs
+  only in `make test-bench-cases`, and sign-off's coverage and mutants
+  count only the 500 ps sweep.
 - The register-port case after an acknowledge (clk_reset_after_ack in
   test=reset_clk) drops rst_n at 1.63 ns and at random leads before the
   edge, at the bench's clocks (0.9375 and 5.003 ns) and on one seed.
   `make test-bench-cases` shows four of its checks failing on patched
   copies of the RTL: PASS_BEATS kept through a clk reset, an access
   acknowledged inside a clk reset, `rst_at_cfg` without its synchronizer,
-  and `cfg_ack` held high after the acknowledge state. The rise after more
+  and `cfg_ack` held high after the acknowledge state. A fifth patch
+  fails test=reset_step (above). The rise after more
   than 20 ns of reset can only fire in test=review, whose resets are longer
   than any of test=reset_clk, so that patch is judged there. The case's
   guard for a SCRATCH write that is never acknowledged was not seen
@@ -373,9 +389,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
   partition bench (`make test-sweep-done`) and its run on a partition whose
   done does not wait for the loader, which must fail
-  (`make test-sweep-done-case`), the top bench on four patched copies of
-  the register port, each of which must fail with its check's message
-  (`make test-bench-cases`, about 5 minutes), the
+  (`make test-sweep-done-case`), the top bench on five patched copies of
+  the register port, each of which must fail with its check's message,
+  and on rtl/ with the same runs, among them test=reset_step, which drops
+  rst_n in 50 ps steps across the edges that decide a register access
+  (`make test-bench-cases`, about 11 minutes on a loaded machine), the
   partition's flow through global placement with the floorplan and scan
   check and the placement stage's constraint check on a scan input left
   undriven (`make ci-flow`), and `signoff run --early` on the placed
