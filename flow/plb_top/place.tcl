@@ -8,6 +8,20 @@
 # legalization. The buffers among those
 # cells are removed, since they were placed for the old locations, and
 # design repair buffers the moved nets again.
+# A port's own buffer stays where it is, since sign-off wants one between
+# each port and its logic. Top-17r's pull of the pass count and the pass
+# counter took list_ready's input buffer among the cone's buffers, and
+# sign-off's electrical check failed on list_ready.
+proc on_port {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc pull_cones {} {
     global placement_pulls
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -64,6 +78,9 @@ proc pull_cones {} {
                 continue
             }
             if {[[$inst getMaster] isSequential] && ![info exists group($name)]} {
+                continue
+            }
+            if {[on_port $inst]} {
                 continue
             }
             if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
