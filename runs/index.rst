@@ -556,6 +556,31 @@ router's markers.
      - 0
      - not read
      - not read
+   * - top-16r
+     - both
+     - d3f7506, fresh clone, empty build, 14 threads, uninterrupted
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top SIGNOFF FAIL on slack
+       (list_ready to u_regs.passes[7] and three plb_pass phase registers),
+       clocks (slew 61.58 ps at TT) and record (runs/top-16.rst)
+     - plb_sweep +5.9, plb_top -10.84 (4 endpoints), flat -13.4
+     - -22.1 at the top
+     - +4.1, +1.04, flat +0.1
+     - 0
+     - 0
+     - plb_sweep 3,846, plb_top 6,316 (1,541 hold buffers)
+   * - top-17r
+     - both
+     - 889b725, fresh clone, empty build, 14 threads, uninterrupted
+     - make signoff: plb_sweep SIGNOFF PASS; plb_top SIGNOFF FAIL on slack
+       (list_ready to the pass results of u_regs), clocks (slew 60.22 ps at
+       TT), electrical (list_ready without its input buffer) and record
+       (runs/top-17.rst)
+     - plb_sweep +5.9, plb_top -2.22 (5 endpoints)
+     - -7.18 at the top
+     - +4.1, +1.01
+     - 0
+     - 0
+     - plb_top 6,274
 
 Records:
 
@@ -605,6 +630,8 @@ Records:
 - ``top-16.rst``: the pass count kept beside the merger in placement,
   trials top-16t and top-16c, the cause of the register latency spread,
   and run top-16r.
+- ``top-17.rst``: the register port's request state, its stepped bench
+  run, the split of the gates' tree, and run top-17r.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

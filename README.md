@@ -9,25 +9,28 @@ packed pair lists on a 128-bit list stream. It is built in ASAP7 at
 1.0667 GHz as one top level, `plb_top`, with four hardened copies of the
 partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 
-![plb_top after detailed routing (run top-14r2): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top14r2.png)
+![plb_top after detailed routing (run top-17r): four partitions and the spine's SRAMs, with the clock nets drawn](runs/plb_top_final_small_top17r.png)
 
-The main branch mends five defects of release 1.2's RTL, each with a test
-(section "Mended RTL" below, runs/top-14.rst and runs/top-15.rst). The
-mends change function at both levels, so both levels were laid out again
-by run top-15r, one uninterrupted `make THREADS=14 signoff` of commit
-a086287 from a fresh clone with an empty build folder. The partition read
-SIGNOFF PASS with top-14r2's figures. The top read SIGNOFF FAIL: setup
-misses by 22.0 ps at SS on seven bits of the pass count in plb_pass, from
-`list_ready` through the end-of-pass condition, because two of the
-counter's bits and its carry gates were placed 100 to 150 um from the
-others (runs/top-15.rst, Run top-15r). Its record fails on that slack and
-on two fewer endpoints under exceptions. Of the own checks, flat timing
-fails on the same paths (setup -14.7 ps at SS), and `make clock-targets`
-misses the register latency's spread (99.8 ps against 66 ps), while its
-mean now passes (402.5 ps). The other own checks pass. The mended design is
-therefore not signed off, and release 1.2 below stays the signed-off
-design. The commits after a086287 add records only, which `make signoff`
-does not read.
+The main branch mends six defects of release 1.2's RTL, each with a test
+(section "Mended RTL" below, runs/top-14.rst, runs/top-15.rst and
+runs/top-17.rst). The mends change function at both levels, so both
+levels are laid out again. The last finished layout is run top-17r, one
+uninterrupted `make THREADS=14 signoff` of commit 889b725 from a fresh
+clone with an empty build folder. The partition read SIGNOFF PASS with
+its earlier figures. The top read SIGNOFF FAIL on four checks: setup
+misses by 2.22 ps at SS on five pass results of `u_regs`, from
+`list_ready` through the end-of-pass condition; the clock slew of one
+gated register is 60.22 ps at TT against 60 ps; `list_ready` lost its
+input buffer in the placement step that keeps the pass count together;
+and the record fails on that slack and on 754 endpoints under exceptions
+against 752 (runs/top-17.rst, Run top-17r). The three misses stand in
+signoff/pending with their causes. The mended design is therefore not
+signed off, and release 1.2 below stays the signed-off design. The
+commits after 889b725 add the stepped bench run of the register port
+(test=reset_step, and a 500 ps sweep in test=reset_clk, which top-17r's
+bench did not have; `signoff run --only lock,design,bench,coverage,mutants`
+passes on f852106), mend the placement step's removal of the port buffer
+(not yet laid out) and add records.
 
 The run before, top-14r2 of commit 9624972 with the first four mends, read
 SIGNOFF PASS at both levels with `signoff run --record` and missed only
@@ -74,8 +77,9 @@ copies of the pass settings (release 1.1) and the four mends above
 
 ## Targets and results
 
-Run top-15r of main's RTL failed the top's sign-off and is not in this
-table: its figures are in runs/top-15.rst. The figures come from run
+Runs top-15r, top-16r and top-17r of main's RTL failed the top's
+sign-off and are not in this table: their figures are in runs/top-15.rst,
+runs/top-16.rst and runs/top-17.rst. The figures come from run
 top-14r2 (runs/top-14.rst), on the first four mends:
 each level's full `signoff run` in its `make signoff` and the project's
 own checks on the same databases. Release 1.2's figures (run top-13r) are
@@ -102,7 +106,7 @@ run --record` wrote on top-14r2's databases.
 | plb_top port skew, clock slew | 46.9 ps, 60 ps | 31.0 ps at SS (release 1.2: 19.1 ps); 57.12 ps at TT (release 1.2: 48.54 ps) | top-14r2, signoff | met |
 | plb_top slew | 0.32 ns | no pin over; worst 0.257 ns at SS | top-14r2, signoff | met |
 | plb_top power, workload at TT | reported; release 1.1: not above top-10's | 211.80 mW with its partitions (release 1.2: 211.69, top-10: 212.66 mW) | top-14r2, signoff | met |
-| plb_top register clock latency at SS | mean 420 ps, spread 66 ps at most | mean 438.7 ps, spread 73.7 ps (400.6 to 474.3 ps; release 1.2: 419.6 and 54.0 ps) | top-14r2, `make clock-targets` | missed (top-15r: mean 402.5 ps met, spread 99.8 ps missed; signoff/pending) |
+| plb_top register clock latency at SS | mean 420 ps, spread 66 ps at most | mean 438.7 ps, spread 73.7 ps (400.6 to 474.3 ps; release 1.2: 419.6 and 54.0 ps) | top-14r2, `make clock-targets` | missed (top-16r: mean 397.3 ps met, spread 97.6 ps missed; signoff/pending) |
 | plb_top SRAM clock pins at SS | within the register range | 412.1 to 452.5 ps | top-14r2, `make clock-targets` | met |
 | plb_top partition tap error at SS | 10 ps at most | -4.1 to +6.5 ps, against the top's mean less the partition's insertion delay at the pin's slew (release 1.2: -5.1 to +7.8 ps) | top-14r2, `make clock-targets` | met |
 | plb_top hold buffers | 3,000 at most | 1,457 (release 1.2: 1,529) | top-14r2, `make clock-targets` | met |
@@ -171,13 +175,15 @@ tree; the timing ECO stages under flow/ are part of every run.
 
 Open on the mended RTL:
 
-- On top-15r the top misses setup by 22.0 ps at SS (flat -14.7 ps),
-  from `list_ready` to seven bits of the pass count `eop_pass`, whose
-  bits 0 and 1 and carry gates were placed 100 to 150 um from the other
-  six bits. Its hold margin is +0.05 ps at FF, and its worst clock slew
-  59.20 ps at TT against 60 ps. `make clock-targets` passes the mean
-  (402.5 ps) and misses the spread, 99.8 ps against 66 ps
-  (runs/top-15.rst). Both rows stand in signoff/pending.
+- On top-17r the top misses setup by 2.22 ps at SS, from `list_ready`
+  to five pass results of `u_regs` 150 um south of the pass-end logic,
+  which the placement step keeps beside the merger with the pass count
+  and the pass counter. Top-15r missed by 22.0 ps on the pass count, and
+  top-16r by 10.84 ps on the pass counter. The same step removed
+  `list_ready`'s input buffer on top-17r, which sign-off's electrical
+  check fails; main's step keeps it, shown only on a placement. One
+  gated register's clock slew is 60.22 ps at TT against 60 ps
+  (runs/top-17.rst). Each stands in signoff/pending.
 - `make clock-targets` missed the top's register clock latency on
   top-14r2: mean 438.7 ps at SS against 420 ps, and spread 73.7 ps
   against 66 ps. The ECO's root delay buffer landed 29 ps past its aim,
@@ -468,9 +474,10 @@ committed.
 ## Open items
 
 `signoff/pending` lists the specification's own targets that are still
-missed, with their causes. On top-15r two rows stand: the top's setup
-miss from `list_ready` to the pass count, and the top's register clock
-latency spread (`make clock-targets`). The mended RTL's
+missed, with their causes. Four rows stand: the top's setup miss from
+`list_ready` to the pass results, `list_ready`'s missing input buffer and
+the clock slew of one gated register, all on top-17r, and the register
+clock latency spread of top-16r (`make clock-targets`). The mended RTL's
 open items are in its section above. Release 1.2's open items are in its section above: thin hold margins at
 the top and flat (+1.33 and +1.3 ps), the gated registers' clock slew
 (48.54 ps), the timing view's clock pin without a slew, and the run in two
