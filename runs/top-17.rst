@@ -175,6 +175,27 @@ gates stayed over the flow's 50 ps limit at SS at every gate and leaf
 size tried, so the cause is at the gates' leaves and not in the gates'
 tree.
 
+Own checks, on the same databases, after sign-off::
+
+    FLAT func SS setup WNS 2.7 ps TNS 0.0 ps PASS
+    FLAT func FF hold WNS 1.0 ps TNS 0.0 ps PASS
+    FLAT shift SS setup WNS 1155.3 ps TNS 0.0 ps PASS
+    FLAT mbist SS setup WNS 2.7 ps TNS 0.0 ps PASS
+    plb_top register latency spread      66.0 ps at SS    54.7 ps (382.4 to 437.0 ps, mean 413.1 ps)   PASS
+    plb_top register mean latency        420.0 ps at SS   mean 413.1 ps                                PASS
+    plb_top SRAM clock pins              register range   384.9 to 424.8 ps                            PASS
+    plb_top hold buffers                 3000             1204                                         PASS
+
+The register spread is back within 66 ps (top-16r 97.6 ps), so the split
+of the gates' tree closes that miss in a full run. The taps read -5.5 to
++9.5 ps. Flat timing, which times both levels' netlists, passes setup at
++2.7 ps on the paths on which the top's sign-off, with the partition's
+timing views, reads -2.22 ps; the difference was not followed. Scan shift
+(14 and 84 chains), xcheck at both levels, ``make targets`` (SLVT 9.6% and
+5.8%), the hand-off, ``plb_top-check`` (1,372 of 1,372 registers within 40
+um) and the bad-input tests read so far pass. The last bad-input tests
+and make's end were not read before this record was written.
+
 Picture of the final database, with the clock nets drawn:
 runs/plb_top_final_small_top17r.png (``scripts/clock_image.tcl``,
 resolution 0.35).

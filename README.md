@@ -24,7 +24,8 @@ gated register is 60.22 ps at TT against 60 ps; `list_ready` lost its
 input buffer in the placement step that keeps the pass count together;
 and the record fails on that slack and on 754 endpoints under exceptions
 against 752 (runs/top-17.rst, Run top-17r). The three misses stand in
-signoff/pending with their causes. The mended design is therefore not
+signoff/pending with their causes. Flat timing (setup +2.7 ps) and
+`make clock-targets` (register spread 54.7 ps) pass on it. The mended design is therefore not
 signed off, and release 1.2 below stays the signed-off design. The
 commits after 889b725 add the stepped bench run of the register port
 (test=reset_step, and a 500 ps sweep in test=reset_clk, which top-17r's
@@ -106,7 +107,7 @@ run --record` wrote on top-14r2's databases.
 | plb_top port skew, clock slew | 46.9 ps, 60 ps | 31.0 ps at SS (release 1.2: 19.1 ps); 57.12 ps at TT (release 1.2: 48.54 ps) | top-14r2, signoff | met |
 | plb_top slew | 0.32 ns | no pin over; worst 0.257 ns at SS | top-14r2, signoff | met |
 | plb_top power, workload at TT | reported; release 1.1: not above top-10's | 211.80 mW with its partitions (release 1.2: 211.69, top-10: 212.66 mW) | top-14r2, signoff | met |
-| plb_top register clock latency at SS | mean 420 ps, spread 66 ps at most | mean 438.7 ps, spread 73.7 ps (400.6 to 474.3 ps; release 1.2: 419.6 and 54.0 ps) | top-14r2, `make clock-targets` | missed (top-16r: mean 397.3 ps met, spread 97.6 ps missed; signoff/pending) |
+| plb_top register clock latency at SS | mean 420 ps, spread 66 ps at most | mean 438.7 ps, spread 73.7 ps (400.6 to 474.3 ps; release 1.2: 419.6 and 54.0 ps) | top-14r2, `make clock-targets` | missed here; met on top-17r (mean 413.1 ps, spread 54.7 ps, runs/top-17.rst) |
 | plb_top SRAM clock pins at SS | within the register range | 412.1 to 452.5 ps | top-14r2, `make clock-targets` | met |
 | plb_top partition tap error at SS | 10 ps at most | -4.1 to +6.5 ps, against the top's mean less the partition's insertion delay at the pin's slew (release 1.2: -5.1 to +7.8 ps) | top-14r2, `make clock-targets` | met |
 | plb_top hold buffers | 3,000 at most | 1,457 (release 1.2: 1,529) | top-14r2, `make clock-targets` | met |
@@ -185,17 +186,12 @@ Open on the mended RTL:
   gated register's clock slew is 60.22 ps at TT against 60 ps
   (runs/top-17.rst). Each stands in signoff/pending.
 - `make clock-targets` missed the top's register clock latency on
-  top-14r2: mean 438.7 ps at SS against 420 ps, and spread 73.7 ps
-  against 66 ps. The ECO's root delay buffer landed 29 ps past its aim,
-  and its branch that sizes that buffer again when every tap is early
-  never runs, since `tune_partition_taps` starts its lateness at zero.
-  The gated registers arrive 23 ps after the free ones on the final
-  extraction, where the tree stage balanced them on its estimate, and no
-  ECO round balances them again (runs/top-14.rst, Run top-14r2). The
-  row stands in signoff/pending. Main's ECO sizes the root buffer again
-  (beb907f), and trial top-14t passes both rows from top-14r2's detailed
-  route; how the gated registers came back within the spread there was
-  not read, so the gated branches' balance is still left to chance.
+  top-14r2 (mean 438.7 ps, spread 73.7 ps), top-15r and top-16r (spread
+  99.8 and 97.6 ps), since one buffer of the gates' tree drove leaves
+  over 154 um and the gated registers trailed the free ones. Main's ECO
+  sizes the root buffer again (beb907f), and the top's tree stage splits
+  such a net (889b725). Top-17r passes every row: mean 413.1 ps, spread
+  54.7 ps (runs/top-17.rst).
 - The top's hold margin is thinner than release 1.2's: +0.99 ps at FF in
   sign-off (cfg_addr[15] to `u_regs.addr_q[13]`) and +1.0 ps in flat
   timing. The gated registers' clock slew is 57.12 ps at TT against
@@ -476,8 +472,9 @@ committed.
 `signoff/pending` lists the specification's own targets that are still
 missed, with their causes. Four rows stand: the top's setup miss from
 `list_ready` to the pass results, `list_ready`'s missing input buffer and
-the clock slew of one gated register, all on top-17r, and the register
-clock latency spread of top-16r (`make clock-targets`). The mended RTL's
+the clock slew of one gated register, all on top-17r. On top-17r
+`make clock-targets` passes (spread 54.7 ps) and flat timing passes
+(setup +2.7 ps, hold +1.0 ps). The mended RTL's
 open items are in its section above. Release 1.2's open items are in its section above: thin hold margins at
 the top and flat (+1.33 and +1.3 ps), the gated registers' clock slew
 (48.54 ps), the timing view's clock pin without a slew, and the run in two
