@@ -897,8 +897,11 @@ registers itself slewed them up to 108 ps at TT, against sign-off's
 BUFx2 to BUFx6f) that brings the registers' mean arrival nearest the free
 registers' mean with their clock slew within 50 ps at SS on the placement
 estimate (60 ps on top-12r read 55.45 ps at TT on the final database,
-against sign-off's 60 ps); a gate whose registers stay more than 10 ps early at every pair
-gets a BUFx2 ahead of its buffer. The SRAM and
+against sign-off's 60 ps). A gate whose registers' slew stays over 50 ps
+at every pair has its slowest buffer split in two, each half of its
+registers on a buffer of its own at the half's middle, and is sized again,
+up to three times. A gate whose registers stay more than 10 ps early at
+every pair gets a BUFx2 ahead of its buffers. The SRAM and
 partition clock pins are taken off the net first. The builder leaves its
 branch points where its topology puts them, over the SRAMs too, and
 legalizes them to the nearest row; moved off the SRAMs instead, they

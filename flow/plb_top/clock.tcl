@@ -458,7 +458,7 @@ puts "one buffer below each gate: $removed subtree buffers and dummy loads, $del
 # and extraction, the two halves' leaves at 290.8 and 307.8 ps (300.1 and
 # 351.7 ps unsplit), their input slew at 40.8 ps (187.3 ps), and a register
 # spread of 61.2 ps (93.9 ps). Split before the sizing, the sizing sees the
-# split tree.
+# split tree. The gates' leaves are split the same way below.
 proc split_long_net {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set driver [[$net getFirstOutput] getInst]
@@ -486,6 +486,9 @@ proc split_long_net {net} {
     set kept [lrange $sorted 0 $cut-1]
     set moved [lrange $sorted $cut end]
     set name [$driver getName]_split
+    for {set index 2} {[[ord::get_db_block] findInst $name] ne "NULL" || [[ord::get_db_block] findNet $name] ne "NULL"} {incr index} {
+        set name [$driver getName]_split$index
+    }
     set clone [odb::dbInst_create [ord::get_db_block] [$driver getMaster] $name]
     [$clone findITerm A] connect [[$driver findITerm A] getNet]
     set output [odb::dbNet_create [ord::get_db_block] $name]
@@ -498,8 +501,9 @@ proc split_long_net {net} {
     $driver setLocation {*}[centre_of [lmap iterm $kept {$iterm getInst}]]
     $clone setLocation {*}[centre_of [lmap iterm $moved {$iterm getInst}]]
     $clone setPlacementStatus PLACED
-    puts [format "split %s: %d buffer loads over %.1f by %.1f um, %d moved to %s" [$net getName] \
+    puts [format "split %s: %d loads over %.1f by %.1f um, %d moved to %s" [$net getName] \
         [llength $loads] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $moved] $name]
+    return $clone
 }
 
 proc drives_gates {buffer} {
@@ -560,81 +564,155 @@ foreach gate $gates {
     lassign [gate_subtree $gate] output repeaters sinks
     dict set gate_pins [$gate getName] [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
-# Every gate and every buffer below a gate at each pair of sizes in turn
-set arrivals [dict create]
-set slews [dict create]
-foreach leaf_cell $gate_leaf_cells {
-    foreach gate $gates {
-        replace_cell [get_cells [[dict get $gate_leaves [$gate getName]] getName]] $leaf_cell
-    }
-    foreach cell $gate_cells {
-        foreach gate $gates {
-            replace_cell [get_cells [$gate getName]] $cell
-        }
-        estimate_parasitics -placement
-        set free_mean [dict get [clock_latency_summary clk SS] {free registers} mean]
-        dict for {name pins} $gate_pins {
-            set worst 0.0
-            foreach pin $pins {
-                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+# Every gate and every buffer below a gate at each pair of sizes in turn,
+# for the gates named; the others keep their sizes. The pair nearest the
+# free registers' mean among those within the slew limit is kept, else the
+# one with the least slew, and the gates left over the limit are returned.
+proc size_gates {names} {
+    global gate_leaf_cells gate_cells gate_leaves gate_pins gate_slew_limit chosen early free_mean
+    set arrivals [dict create]
+    set slews [dict create]
+    foreach leaf_cell $gate_leaf_cells {
+        foreach name $names {
+            foreach leaf [dict get $gate_leaves $name] {
+                replace_cell [get_cells [$leaf getName]] $leaf_cell
             }
-            dict set arrivals $name [list $cell $leaf_cell] [mean_arrival $pins]
-            dict set slews $name [list $cell $leaf_cell] $worst
+        }
+        foreach cell $gate_cells {
+            foreach name $names {
+                replace_cell [get_cells $name] $cell
+            }
+            estimate_parasitics -placement
+            set free_mean [dict get [clock_latency_summary clk SS] {free registers} mean]
+            foreach name $names {
+                set worst 0.0
+                foreach pin [dict get $gate_pins $name] {
+                    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+                }
+                dict set arrivals $name [list $cell $leaf_cell] [mean_arrival [dict get $gate_pins $name]]
+                dict set slews $name [list $cell $leaf_cell] $worst
+            }
         }
     }
+    set over {}
+    dict for {name by_pair} $arrivals {
+        set best ""
+        set best_error 1e9
+        set least ""
+        dict for {pair arrival} $by_pair {
+            set slew [dict get $slews $name $pair]
+            if {$slew <= $gate_slew_limit && abs($arrival - $free_mean) < $best_error} {
+                set best $pair
+                set best_error [expr {abs($arrival - $free_mean)}]
+            }
+            if {$least eq "" || $slew < [dict get $slews $name $least]} {
+                set least $pair
+            }
+        }
+        if {$best eq ""} {
+            set best $least
+            lappend over $name [dict get $slews $name $least]
+        }
+        lassign $best cell leaf_cell
+        replace_cell [get_cells $name] $cell
+        foreach leaf [dict get $gate_leaves $name] {
+            replace_cell [get_cells [$leaf getName]] $leaf_cell
+        }
+        dict set chosen $name $best
+        dict set early $name [expr {$free_mean - [dict get $by_pair $best]}]
+    }
+    return $over
 }
-# The pair nearest the free registers' mean among those within the slew
-# limit, else the one with the least slew
+
+# The worst clock slew at the pins that a buffer drives
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+# LEAVES SPLIT OVER THE SLEW LIMIT
+# A gate whose registers' clock slew stays over gate_slew_limit at every
+# pair of sizes, the largest gate and leaf among them, is held up by its
+# leaf's load. Its slowest leaf is split as a long gates'-tree net is: the
+# leaf's registers are halved along their box's wider side, and a clone of
+# the leaf drives one half from its centre. The gates split are sized
+# again, up to gate_leaf_splits times.
 set chosen [dict create]
 set early [dict create]
-set over {}
-dict for {name by_pair} $arrivals {
-    set best ""
-    set best_error 1e9
-    set least ""
-    dict for {pair arrival} $by_pair {
-        set slew [dict get $slews $name $pair]
-        if {$slew <= $gate_slew_limit && abs($arrival - $free_mean) < $best_error} {
-            set best $pair
-            set best_error [expr {abs($arrival - $free_mean)}]
+set over [size_gates [dict keys $gate_pins]]
+puts [format "gates over %.0f ps at SS before the leaf splits: %d" $gate_slew_limit [expr {[llength $over] / 2}]]
+for {set round 1} {$round <= $gate_leaf_splits && [llength $over]} {incr round} {
+    estimate_parasitics -placement
+    set names {}
+    foreach {name slew} $over {
+        set slowest ""
+        set slowest_slew 0.0
+        foreach leaf [dict get $gate_leaves $name] {
+            set leaf_net [[$leaf findITerm Y] getNet]
+            set loads 0
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads < 2} {
+                continue
+            }
+            set leaf_worst [leaf_slew $leaf]
+            if {$slowest eq "" || $leaf_worst > $slowest_slew} {
+                set slowest $leaf
+                set slowest_slew $leaf_worst
+            }
         }
-        if {$least eq "" || $slew < [dict get $slews $name $least]} {
-            set least $pair
+        if {$slowest eq ""} {
+            continue
         }
+        dict lappend gate_leaves $name [split_long_net [[$slowest findITerm Y] getNet]]
+        lappend names $name
     }
-    if {$best eq ""} {
-        set best $least
-        lappend over [format "%s %.1f ps" $name [dict get $slews $name $least]]
+    if {![llength $names]} {
+        break
     }
-    lassign $best cell leaf_cell
-    replace_cell [get_cells $name] $cell
-    replace_cell [get_cells [[dict get $gate_leaves $name] getName]] $leaf_cell
-    dict incr chosen "$cell $leaf_cell"
-    dict set early $name [expr {$free_mean - [dict get $by_pair $best]}]
+    set over [size_gates $names]
+    puts [format "leaf split round %d: %d gates split, %d still over %.0f ps at SS" \
+        $round [llength $names] [expr {[llength $over] / 2}] $gate_slew_limit]
 }
 # A gate whose registers stay early by more than gate_delay_threshold at
-# its slowest pair gets gate_delay_cell between it and its buffer.
+# its slowest pair gets gate_delay_cell between it and its leaves.
 set delayed 0
 dict for {name early_by} $early {
     if {$early_by <= $gate_delay_threshold} {
         continue
     }
-    set leaf [dict get $gate_leaves $name]
-    set input [$leaf findITerm A]
+    set gate [$chip_block findInst $name]
+    set leaves [dict get $gate_leaves $name]
     set buffer [odb::dbInst_create $chip_block [[ord::get_db] findMaster $gate_delay_cell] ${name}_delay]
-    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setLocation {*}[[lindex $leaves 0] getLocation]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
     set net [odb::dbNet_create $chip_block ${name}_delay]
     [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
+    foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $net
+    }
     incr delayed
 }
 puts "gates with a delay buffer: $delayed"
 estimate_parasitics -placement
-puts [format "gate sizes against the free registers' mean %.1f ps: %s" $free_mean $chosen]
-puts "gates whose registers' clock slew stays over $gate_slew_limit ps at SS: [llength $over] $over"
+set pairs [dict create]
+dict for {name pair} $chosen {
+    dict incr pairs $pair
+}
+puts [format "gate sizes against the free registers' mean %.1f ps: %s" $free_mean $pairs]
+puts "gates whose registers' clock slew stays over $gate_slew_limit ps at SS: [expr {[llength $over] / 2}] $over"
 clock_latency_report clk SS
 
 # SRAM LEAVES

@@ -76,6 +76,7 @@ set gate_leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx
 # 60 ps here read 55.45 ps at TT on its final database, against sign-off's
 # 60 ps at TT, so the limit keeps 10 ps more.
 set gate_slew_limit 50.0               ;# ps
+set gate_leaf_splits 3                 ;# rounds of leaf splits for gates over gate_slew_limit
 set split_span 120.0                  ;# um, the tree nets of buffers that get a second driver
 set gate_delay_cell BUFx2_ASAP7_75t_L
 set gate_delay_threshold 10.0           ;# ps before the free registers' mean

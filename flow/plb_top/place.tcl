@@ -108,17 +108,16 @@ proc pull_cones {} {
     }
 }
 
-# The pass count, which the end-of-pass beat carries, and the pass-end
-# logic that loads it from list_ready stay together beside the merger.
-# Top-15r's placement put the count's bits 0 and 1 and that logic 100 to
-# 150 um south, toward the pass results in u_regs that the same condition
-# loads, and the top missed setup by 22 ps at sign-off on these paths. With
-# the count alone pulled (top-16r), those paths passed and the same
-# condition then reached the pass counter of u_regs, 150 um south, 10.8 ps
-# late at sign-off (u_regs.passes[7]). That counter, whose increment
-# depends on itself alone, goes with the pass count; the other result
-# registers of u_regs load their inputs on the same condition but passed.
-set placement_pulls {list_ready {u_sort.u_pass.eop_pass* u_regs.passes*}}
+# The pass count, which the end-of-pass beat carries, the pass-end logic
+# that loads it from list_ready, and every register of u_regs that the same
+# condition loads (the pass counter and the last pass's results) stay
+# together beside the merger. The results are read only through the
+# register port, whose read path has a whole clk cycle; from list_ready
+# they have the port's budget less the clock's lead of the port's
+# reference. Left to global placement they sat 150 um south of the
+# pass-end logic, eight buffers away, and missed setup at sign-off by up to
+# 5.3 ps (u_regs.cycles, list_ready's paths alone).
+set placement_pulls {list_ready {u_sort.u_pass.eop_pass* u_regs.passes* u_regs.overflow* u_regs.cycles* u_regs.pairs* u_regs.wload_max*}}
 pull_cones
 estimate_parasitics -placement
 repair_design
