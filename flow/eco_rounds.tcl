@@ -21,7 +21,10 @@
 #   eco_last_margin   the setup (ps) above eco_setup_target that the
 #                     threshold-voltage repair of the last reroute aims for
 #                     (flow/eco_last.tcl)
-foreach {name default} {eco_setup_target 0 eco_setup_margin 0 eco_reroute_hold 0 eco_last_margin 0} {
+#   eco_incremental_route
+#                     0 to repair with no global route kept (see REPAIR
+#                     below); 1, the default, keeps the incremental route
+foreach {name default} {eco_setup_target 0 eco_setup_margin 0 eco_reroute_hold 0 eco_last_margin 0 eco_incremental_route 1} {
     if {![info exists $name]} {
         set $name $default
     }
@@ -87,13 +90,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # REPAIR
-    # The global router keeps no state in the database, so the guides of the
-    # routed design are made again first, from the same placement, and the
-    # incremental route then replaces only those of the changed nets. Slew and
-    # load get a margin, since new wires are timed on an estimate until the
-    # next extraction. Setup is repaired too where the extracted wires miss it.
-    global_route
-    global_route -start_incremental
+    # With the incremental route, the guides of the routed design are made
+    # again first, from the same placement (the global router keeps no state
+    # in the database), and the incremental route then replaces only those of
+    # the changed nets. Without it, the repair runs with no global route, and
+    # the guides of every net are made once the repaired cells are legalized.
+    # In the incremental route, each buffer that the setup repair removes
+    # has its two nets' routes joined at the buffer's pins, and that join
+    # stops the stage with GRT-0703 when a route has no segment ending at
+    # the pin's position. Slew and load get a margin, since new wires are
+    # timed on an estimate until the next extraction. Setup is repaired too
+    # where the extracted wires miss it.
+    if {$eco_incremental_route} {
+        global_route
+        global_route -start_incremental
+    }
 
     # A net that the repair changes is timed on its placement estimate (a
     # Steiner tree on the platform's wire RC) from then on, and every other
@@ -112,7 +123,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
     repair_timing -hold -hold_margin $hold_margin
     if {$repair_scan_hold} {
-        repair_scan_input_hold $hold_margin -global_routing
+        repair_scan_input_hold $hold_margin [expr {$eco_incremental_route ? "-global_routing" : "-placement"}]
     }
     set extra 0
     foreach name $moved {
@@ -149,7 +160,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # a crash). Kept with the unchanged cells locked, on the partition's
     # route-2 database, they drew new wires over the kept ones: 805,456
     # markers after the first iteration, against 7,901 from a full reroute.
-    global_route -end_incremental
+    if {$eco_incremental_route} {
+        global_route -end_incremental
+    } else {
+        global_route
+    }
     foreach net [$chip_block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

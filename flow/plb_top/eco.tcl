@@ -489,6 +489,13 @@ set eco_setup_target 5
 # the setup target.
 set eco_last_margin 10
 
+# REPAIR WITHOUT THE INCREMENTAL ROUTE
+# The rounds' setup repair removes buffers, and the incremental route's
+# join of a removed buffer's two routes stopped this level's first round
+# with GRT-0703 (see flow/eco_rounds.tcl). The rounds here repair with no
+# global route kept, and route every net's guides after the repair.
+set eco_incremental_route 0
+
 # ROUNDS
 # Every wire is routed again in a round. Rerouting only the nets that the
 # repair touched left the router with broken connections on untouched nets
