@@ -581,6 +581,18 @@ router's markers.
      - 0
      - 0
      - plb_top 6,274
+   * - top-18r
+     - both
+     - ca19a4c, fresh clone, empty build, 14 threads
+     - make signoff: plb_sweep SIGNOFF PASS; the top's ECO stopped in round
+       2 with EST-0104, so the top has no final database and its
+       sign-off failed every layout check (runs/top-18.rst)
+     - plb_sweep +5.9; plb_top ECO round 2 reading -37.53
+     - not read
+     - plb_sweep +4.1; plb_top ECO round 2 reading -12.13
+     - not read
+     - not read
+     - not read
 
 Records:
 
@@ -632,6 +644,8 @@ Records:
   and run top-16r.
 - ``top-17.rst``: the register port's request state, its stepped bench
   run, the split of the gates' tree, and run top-17r.
+- ``top-18.rst``: the top's ECO rounds without the incremental route,
+  and run top-18r, whose ECO stopped in round 2.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

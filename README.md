@@ -14,24 +14,33 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 The main branch mends six defects of release 1.2's RTL, each with a test
 (section "Mended RTL" below, runs/top-14.rst, runs/top-15.rst and
 runs/top-17.rst). The mends change function at both levels, so both
-levels are laid out again. The last finished layout is run top-17r, one
-uninterrupted `make THREADS=14 signoff` of commit 889b725 from a fresh
-clone with an empty build folder. The partition read SIGNOFF PASS with
-its earlier figures. The top read SIGNOFF FAIL on four checks: setup
-misses by 2.22 ps at SS on five pass results of `u_regs`, from
-`list_ready` through the end-of-pass condition; the clock slew of one
-gated register is 60.22 ps at TT against 60 ps; `list_ready` lost its
-input buffer in the placement step that keeps the pass count together;
-and the record fails on that slack and on 754 endpoints under exceptions
-against 752 (runs/top-17.rst, Run top-17r). The three misses stand in
-signoff/pending with their causes. Flat timing (setup +2.7 ps) and
-`make clock-targets` (register spread 54.7 ps) pass on it. The mended design is therefore not
-signed off, and release 1.2 below stays the signed-off design. The
-commits after 889b725 add the stepped bench run of the register port
-(test=reset_step, and a 500 ps sweep in test=reset_clk, which top-17r's
-bench did not have; `signoff run --only lock,design,bench,coverage,mutants`
-passes on f852106), mend the placement step's removal of the port buffer
-(not yet laid out) and add records.
+levels are laid out again. Main's top flow does not reach a layout: run
+top-18r, one `make THREADS=14 signoff` of commit ca19a4c from a fresh
+clone with an empty build folder, read SIGNOFF PASS for the partition,
+and the top's ECO stage stopped in its second round with EST-0104
+("inconsistent parasitics state") at the start of the design repair, so
+the top had no final database and its sign-off failed every layout
+check (runs/top-18.rst). The cause of that stop is not found and no mend
+is in the tree. The top is therefore not signed off on main, and
+release 1.2 below stays the signed-off design.
+
+The last finished layout of the mended RTL is run top-17r, one
+uninterrupted `make THREADS=14 signoff` of commit 889b725. Its top read
+SIGNOFF FAIL on setup (-2.22 ps at SS on five pass results of `u_regs`,
+from `list_ready`), clock slew (60.22 ps at TT on one gated register,
+against 60 ps), electrical (`list_ready` without its input buffer) and
+record (runs/top-17.rst). signoff/pending holds the project's own notes
+on those three misses, under keys of its own, so sign-off counts none of
+them: they describe top-17r, not a layout of main. Main's flow changes
+each of the three causes (the placement pull keeps the port buffer and
+takes every pass-end register of `u_regs` along; a gate whose
+registers' clock slew stays over 50 ps at SS gets its slowest leaf
+split), and top-18r read, before its ECO, 16 gates over 50 ps before the
+leaf splits and none after; none of the three is judged on a routed
+layout yet. The record check compares runs/signoff.csv, written on
+top-14r2 (752 excepted endpoints, setup +24.9 ps); the mended RTL has
+754, so `plb_top:record` fails until a run that passes the rest is
+recorded with `signoff run --record`.
 
 The run before, top-14r2 of commit 9624972 with the first four mends, read
 SIGNOFF PASS at both levels with `signoff run --record` and missed only
@@ -78,9 +87,9 @@ copies of the pass settings (release 1.1) and the four mends above
 
 ## Targets and results
 
-Runs top-15r, top-16r and top-17r of main's RTL failed the top's
+Runs top-15r, top-16r, top-17r and top-18r of main's RTL failed the top's
 sign-off and are not in this table: their figures are in runs/top-15.rst,
-runs/top-16.rst and runs/top-17.rst. The figures come from run
+runs/top-16.rst, runs/top-17.rst and runs/top-18.rst. The figures come from run
 top-14r2 (runs/top-14.rst), on the first four mends:
 each level's full `signoff run` in its `make signoff` and the project's
 own checks on the same databases. Release 1.2's figures (run top-13r) are
@@ -176,6 +185,8 @@ tree; the timing ECO stages under flow/ are part of every run.
 
 Open on the mended RTL:
 
+- Main's top ECO stops in round 2 with EST-0104 (run top-18r,
+  runs/top-18.rst); the top has no layout of main's flow.
 - On top-17r the top misses setup by 2.22 ps at SS, from `list_ready`
   to five pass results of `u_regs` 150 um south of the pass-end logic,
   which the placement step keeps beside the merger with the pass count
@@ -184,7 +195,8 @@ Open on the mended RTL:
   `list_ready`'s input buffer on top-17r, which sign-off's electrical
   check fails; main's step keeps it, shown only on a placement. One
   gated register's clock slew is 60.22 ps at TT against 60 ps
-  (runs/top-17.rst). Each stands in signoff/pending.
+  (runs/top-17.rst). Each has a note in signoff/pending under a key of
+  the project's own, which sign-off does not count.
 - `make clock-targets` missed the top's register clock latency on
   top-14r2 (mean 438.7 ps, spread 73.7 ps), top-15r and top-16r (spread
   99.8 and 97.6 ps), since one buffer of the gates' tree drove leaves
