@@ -86,8 +86,10 @@ proc free_mode_ports {} {
 # On a level that asks for it (repair_scan_hold): repair_timing -hold
 # buffers a net at its driver, so it leaves a scan input
 # whose driving flop also starts a tight functional path. Such a pin gets
-# hold buffers of its own: one more on each such pin a round, with the
-# parasitics estimated again after each round, for six rounds at most.
+# hold buffers of its own: one more on each such pin a round, for six
+# rounds at most. After each round the parasitics are estimated again from
+# $estimate (-placement or -global_routing), or, when it is empty, only the
+# buffers' nets are, by insert_buffer.
 set ::scan_hold_buffers 0
 proc repair_scan_input_hold {margin estimate} {
     set start $::scan_hold_buffers
@@ -110,7 +112,9 @@ proc repair_scan_input_hold {margin estimate} {
         foreach name $names {
             scan_hold_buffer $name
         }
-        estimate_parasitics $estimate
+        if {$estimate ne ""} {
+            estimate_parasitics $estimate
+        }
     }
     puts "scan input hold buffers: [expr {$::scan_hold_buffers - $start}]"
 }

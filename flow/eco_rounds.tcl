@@ -122,8 +122,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
     repair_timing -hold -hold_margin $hold_margin
+    # A full estimate of the parasitics leaves the estimator watching the
+    # database until the next resizer command, and it marks every net that
+    # changes meanwhile outside such a command (legalization, routing, a
+    # replace_cell from Tcl) for a new estimate; the next resizer command,
+    # insert_buffer among them, then stops with EST-0104 ("inconsistent
+    # parasitics state"). Without the incremental route, the scan-input hold
+    # repair therefore makes no full estimate: each hold buffer's nets are
+    # estimated by insert_buffer itself, and every other net keeps its
+    # extracted wires.
     if {$repair_scan_hold} {
-        repair_scan_input_hold $hold_margin [expr {$eco_incremental_route ? "-global_routing" : "-placement"}]
+        repair_scan_input_hold $hold_margin [expr {$eco_incremental_route ? "-global_routing" : ""}]
     }
     set extra 0
     foreach name $moved {
@@ -160,10 +169,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # a crash). Kept with the unchanged cells locked, on the partition's
     # route-2 database, they drew new wires over the kept ones: 805,456
     # markers after the first iteration, against 7,901 from a full reroute.
+    # The full route keeps the overflow that the repair's hold buffers
+    # leave at the SRAM pin edges, for the detailed router to clear, as the
+    # global-route stage does (flow/grt.tcl).
     if {$eco_incremental_route} {
         global_route -end_incremental
     } else {
-        global_route
+        global_route -allow_congestion -congestion_report_file $build/reports/eco_congestion_round$round.rpt
     }
     foreach net [$chip_block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
