@@ -14,14 +14,16 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 The main branch mends six defects of release 1.2's RTL, each with a test
 (section "Mended RTL" below, runs/top-14.rst, runs/top-15.rst and
 runs/top-17.rst). The mends change function at both levels, so both
-levels are laid out again. Main's top flow does not reach a layout: run
-top-18r, one `make THREADS=14 signoff` of commit ca19a4c from a fresh
-clone with an empty build folder, read SIGNOFF PASS for the partition,
-and the top's ECO stage stopped in its second round with EST-0104
-("inconsistent parasitics state") at the start of the design repair, so
-the top had no final database and its sign-off failed every layout
-check (runs/top-18.rst). The cause of that stop is not found and no mend
-is in the tree. The top is therefore not signed off on main, and
+levels are laid out again. Main's top has no finished layout: run
+top-18r, `make THREADS=14 signoff` of commit ca19a4c, read SIGNOFF PASS
+for the partition, and the top's ECO stage stopped in its second round
+with EST-0104 ("inconsistent parasitics state"), so the top had no final
+database (runs/top-18.rst). Commit b27dbf5 mends that stop and a second
+one (GRT-0116 in the full global route after a round's repair, seen on a
+build with 8 threads): the top's rounds make no full parasitics estimate
+in the scan-input hold repair, and their full route keeps its overflow
+for the detailed router (section "Top ECO" below). No finished run of
+b27dbf5 is recorded. The top is therefore not signed off on main, and
 release 1.2 below stays the signed-off design.
 
 The last finished layout of the mended RTL is run top-17r, one
@@ -29,18 +31,16 @@ uninterrupted `make THREADS=14 signoff` of commit 889b725. Its top read
 SIGNOFF FAIL on setup (-2.22 ps at SS on five pass results of `u_regs`,
 from `list_ready`), clock slew (60.22 ps at TT on one gated register,
 against 60 ps), electrical (`list_ready` without its input buffer) and
-record (runs/top-17.rst). signoff/pending holds the project's own notes
-on those three misses, under keys of its own, so sign-off counts none of
-them: they describe top-17r, not a layout of main. Main's flow changes
-each of the three causes (the placement pull keeps the port buffer and
-takes every pass-end register of `u_regs` along; a gate whose
-registers' clock slew stays over 50 ps at SS gets its slowest leaf
-split), and top-18r read, before its ECO, 16 gates over 50 ps before the
-leaf splits and none after; none of the three is judged on a routed
-layout yet. The record check compares runs/signoff.csv, written on
-top-14r2 (752 excepted endpoints, setup +24.9 ps); the mended RTL has
-754, so `plb_top:record` fails until a run that passes the rest is
-recorded with `signoff run --record`.
+record (runs/top-17.rst). Main's flow changes each of the three causes
+(the placement pull keeps the port buffer and takes every pass-end
+register of `u_regs` along; a gate whose registers' clock slew stays
+over 50 ps at SS gets its slowest leaf split); none of the three is
+judged on a routed layout of main yet. signoff/pending holds no row for
+the top, since a row needs a figure from a layout of main. The record
+check compares runs/signoff.csv, written on top-14r2 (752 excepted
+endpoints, setup +24.9 ps); the mended RTL has 754, so `plb_top:record`
+fails until a run that passes the rest is recorded with `signoff run
+--record`.
 
 The run before, top-14r2 of commit 9624972 with the first four mends, read
 SIGNOFF PASS at both levels with `signoff run --record` and missed only
@@ -185,8 +185,8 @@ tree; the timing ECO stages under flow/ are part of every run.
 
 Open on the mended RTL:
 
-- Main's top ECO stops in round 2 with EST-0104 (run top-18r,
-  runs/top-18.rst); the top has no layout of main's flow.
+- Main's top has no finished layout (see the start of this file); the
+  mend of the top's ECO stops (b27dbf5) has no finished run.
 - On top-17r the top misses setup by 2.22 ps at SS, from `list_ready`
   to five pass results of `u_regs` 150 um south of the pass-end logic,
   which the placement step keeps beside the merger with the pass count
@@ -195,8 +195,7 @@ Open on the mended RTL:
   `list_ready`'s input buffer on top-17r, which sign-off's electrical
   check fails; main's step keeps it, shown only on a placement. One
   gated register's clock slew is 60.22 ps at TT against 60 ps
-  (runs/top-17.rst). Each has a note in signoff/pending under a key of
-  the project's own, which sign-off does not count.
+  (runs/top-17.rst).
 - `make clock-targets` missed the top's register clock latency on
   top-14r2 (mean 438.7 ps, spread 73.7 ps), top-15r and top-16r (spread
   99.8 and 97.6 ps), since one buffer of the gates' tree drove leaves
@@ -247,6 +246,24 @@ Open on the mended RTL:
 - `pass_end` is now the end-of-pass beat's condition, so `list_ready`
   reaches the load enables of the 108 result flops in plb_regs in the
   same cycle. On top-14r2 that path has +47.5 ps at SS.
+
+## Top ECO
+
+The ECO stage (flow/eco.tcl, flow/eco_rounds.tcl) repairs the routed
+design on its extraction and routes every signal net again, up to three
+rounds at the top. The partition's rounds keep the global router's
+incremental route open during the repair. The top's rounds do not
+(`eco_incremental_route` 0 in flow/plb_top/eco.tcl), since the
+incremental route's join of a buffer that the setup repair removes
+stopped the top with GRT-0703: they repair on the extraction with
+placement estimates for the nets that the repair changes, and route
+every net's guides once the repaired cells are legalized, keeping the
+overflow for the detailed router as the global-route stage does. Their
+scan-input hold repair makes no full parasitics estimate: a full
+estimate leaves the estimator marking every net that legalization,
+routing or a cell swap from Tcl then changes, and the next resizer
+command stops with EST-0104. No ECO script or metal patch exists outside
+these stages.
 
 ## Release 1.2
 
@@ -482,11 +499,11 @@ committed.
 ## Open items
 
 `signoff/pending` lists the specification's own targets that are still
-missed, with their causes. Four rows stand: the top's setup miss from
-`list_ready` to the pass results, `list_ready`'s missing input buffer and
-the clock slew of one gated register, all on top-17r. On top-17r
-`make clock-targets` passes (spread 54.7 ps) and flat timing passes
-(setup +2.7 ps, hold +1.0 ps). The mended RTL's
+missed, with their causes. It holds no row for the top, since main's top
+has no finished layout to give a row its figure; top-17r's misses are in
+the mended RTL's section above. On top-17r `make clock-targets` passes
+(spread 54.7 ps) and flat timing passes (setup +2.7 ps, hold +1.0 ps).
+The mended RTL's
 open items are in its section above. Release 1.2's open items are in its section above: thin hold margins at
 the top and flat (+1.33 and +1.3 ps), the gated registers' clock slew
 (48.54 ps), the timing view's clock pin without a slew, and the run in two
