@@ -46,6 +46,57 @@ if {![llength [info procs eco_level_reading]]} {
 # rounds stop early (save_stage below).
 set eco_routed $build/5_3_eco_routed.odb
 set eco_stopped 0
+
+# ESTIMATOR RESET
+# The parasitics estimator, once set to watch the database, marks every net
+# that changes outside a resizer command for a new estimate, and the next
+# resizer command (insert_buffer among them) stops with EST-0104 while a
+# net is marked; each resizer command stops the watching when it ends.
+# Run top-19r's second round stopped so: a replace_cell of the register
+# tree's delay buffer, then the tap tuning's insert_buffer. Without the
+# incremental route, a round therefore starts the estimator afresh before
+# it reads its extraction: a full placement estimate clears the marks, and
+# one resizer command, a buffer put on a net and taken off again, stops the
+# watching. The database and netlist are as before.
+proc eco_estimator_reset {} {
+    global chip_block
+    estimate_parasitics -placement
+    set load ""
+    foreach inst [$chip_block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set iterm [$inst findITerm A]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+            set load $iterm
+            break
+        }
+    }
+    if {$load eq ""} {
+        error "estimator reset: no buffer input to put a buffer before"
+    }
+    set net [$load getNet]
+    set pin [get_pins [[$load getInst] getName]/A]
+    lassign [$load getAvgXY] found x y
+    set dbu [$chip_block getDbUnitsPerMicron]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_reset
+    set added [$load getNet]
+    set buffer [[$added getFirstOutput] getInst]
+    if {$added eq $net || ![string match eco_reset* [$buffer getName]]} {
+        error "estimator reset: no buffer was put before [$pin name]"
+    }
+    $load disconnect
+    $load connect $net
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $added
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # PARASITICS
@@ -54,6 +105,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     write_db $eco_routed
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build/5_3_eco_round$round.spef
+    if {!$eco_incremental_route} {
+        eco_estimator_reset
+    }
     foreach corner $corners {
         read_spef -corner $corner $build/5_3_eco_round$round.spef
     }
