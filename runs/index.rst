@@ -593,6 +593,29 @@ router's markers.
      - not read
      - not read
      - not read
+   * - top-19r
+     - both
+     - b27dbf5, fresh clone, empty build, 14 threads
+     - make signoff: plb_sweep SIGNOFF PASS; the top's ECO stopped in round
+       2 with EST-0104 at the tap tuning's insert_buffer, so the top has no
+       final database (runs/top-19.rst)
+     - plb_sweep +5.95; plb_top ECO round 2 reading -169.64
+     - not read
+     - plb_sweep +4.07; plb_top ECO round 2 reading -9.03
+     - not read
+     - not read
+     - not read
+   * - top-19e
+     - plb_top
+     - 9a50531's ECO stage alone on top-19r's routed database, 14 threads
+     - ECO round 2's edits and repairs ran to their end; stopped by hand in
+       round 2's detailed route (runs/top-19.rst)
+     - round 1 reading -76.72, round 2 reading -163.93
+     - not read
+     - round 2 reading -9.34
+     - not read
+     - round 1 reroute 0
+     - not read
 
 Records:
 
@@ -646,6 +669,9 @@ Records:
   run, the split of the gates' tree, and run top-17r.
 - ``top-18.rst``: the top's ECO rounds without the incremental route,
   and run top-18r, whose ECO stopped in round 2.
+- ``top-19.rst``: the cause of EST-0104 in the top's ECO rounds, run
+  top-19r, whose ECO stopped in round 2 again, the estimator reset, and
+  trial top-19e.
 - ``top-13.rst``: why the partitions' registers trailed the top's in flat
   timing, the tap target from the partition's insertion delay at the
   pin's slew, the register tree's root delay, and run top-13r.

@@ -14,17 +14,19 @@ partition `plb_sweep`, 24 SRAM macros, memory BIST and scan.
 The main branch mends six defects of release 1.2's RTL, each with a test
 (section "Mended RTL" below, runs/top-14.rst, runs/top-15.rst and
 runs/top-17.rst). The mends change function at both levels, so both
-levels are laid out again. Main's top has no finished layout: run
-top-18r, `make THREADS=14 signoff` of commit ca19a4c, read SIGNOFF PASS
-for the partition, and the top's ECO stage stopped in its second round
-with EST-0104 ("inconsistent parasitics state"), so the top had no final
-database (runs/top-18.rst). Commit b27dbf5 mends that stop and a second
-one (GRT-0116 in the full global route after a round's repair, seen on a
-build with 8 threads): the top's rounds make no full parasitics estimate
-in the scan-input hold repair, and their full route keeps its overflow
-for the detailed router (section "Top ECO" below). No finished run of
-b27dbf5 is recorded. The top is therefore not signed off on main, and
-release 1.2 below stays the signed-off design.
+levels are laid out again. Main's top has no finished layout. Its top
+flow stopped in the ECO stage with EST-0104 ("inconsistent parasitics
+state") in two full runs: top-18r (`make THREADS=14 signoff` of ca19a4c,
+runs/top-18.rst) and top-19r (the same of b27dbf5, runs/top-19.rst),
+each in round 2, after the partition read SIGNOFF PASS. The flow of
+9a50531, main's, starts the parasitics estimator afresh at each of the
+top's rounds, and keeps the full route's overflow after a round's repair
+for the detailed router (section "Top ECO" below). Trial top-19e, the
+ECO stage alone with 9a50531 on top-19r's routed database, ran round 2's
+edits and repairs to their end, where top-18r and top-19r had stopped,
+and was stopped by hand in round 2's detailed route (runs/top-19.rst).
+No `make signoff` of main has finished, so the top is not signed off on
+main, and release 1.2 below stays the signed-off design.
 
 The last finished layout of the mended RTL is run top-17r, one
 uninterrupted `make THREADS=14 signoff` of commit 889b725. Its top read
@@ -87,9 +89,9 @@ copies of the pass settings (release 1.1) and the four mends above
 
 ## Targets and results
 
-Runs top-15r, top-16r, top-17r and top-18r of main's RTL failed the top's
-sign-off and are not in this table: their figures are in runs/top-15.rst,
-runs/top-16.rst, runs/top-17.rst and runs/top-18.rst. The figures come from run
+Runs top-15r to top-19r of main's RTL failed the top's sign-off and are
+not in this table: their figures are in runs/top-15.rst to
+runs/top-19.rst. The figures come from run
 top-14r2 (runs/top-14.rst), on the first four mends:
 each level's full `signoff run` in its `make signoff` and the project's
 own checks on the same databases. Release 1.2's figures (run top-13r) are
@@ -185,8 +187,8 @@ tree; the timing ECO stages under flow/ are part of every run.
 
 Open on the mended RTL:
 
-- Main's top has no finished layout (see the start of this file); the
-  mend of the top's ECO stops (b27dbf5) has no finished run.
+- Main's top has no finished layout (see the start of this file and
+  runs/top-19.rst).
 - On top-17r the top misses setup by 2.22 ps at SS, from `list_ready`
   to five pass results of `u_regs` 150 um south of the pass-end logic,
   which the placement step keeps beside the merger with the pass count
@@ -259,11 +261,12 @@ stopped the top with GRT-0703: they repair on the extraction with
 placement estimates for the nets that the repair changes, and route
 every net's guides once the repaired cells are legalized, keeping the
 overflow for the detailed router as the global-route stage does. Their
-scan-input hold repair makes no full parasitics estimate: a full
-estimate leaves the estimator marking every net that legalization,
-routing or a cell swap from Tcl then changes, and the next resizer
-command stops with EST-0104. No ECO script or metal patch exists outside
-these stages.
+scan-input hold repair makes no full parasitics estimate, and each round
+starts the estimator afresh before it reads its extraction (a full
+estimate, then one resizer command): an estimator left watching the
+database marks every net that legalization, routing or a cell swap from
+Tcl changes, and the next resizer command stops with EST-0104. No ECO
+script or metal patch exists outside these stages.
 
 ## Release 1.2
 
